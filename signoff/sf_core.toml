@@ -1,0 +1,56 @@
+# ============================================================================
+# sf_core.toml  Sign-off configuration of the switch core top
+# ============================================================================
+
+include  = "signoff/sf_core.limits.toml"
+design   = "designs/sf_core.json"
+patience = 4
+
+[files]
+synth = "build/sf_core/synth.v"
+odb   = "build/sf_core/final.odb"
+gds   = "build/sf_core/final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+# Views of the routed partition, one Liberty file per corner
+[[macro]]
+name = "sf_slice"
+lef  = "build/sf_slice/sf_slice.lef"
+gds  = "build/sf_slice/final.gds"
+lib  = { slow = "build/sf_slice/sf_slice_SS.lib", typical = "build/sf_slice/sf_slice_TT.lib", fast = "build/sf_slice/sf_slice_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sf_core_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sf_core_shift.sdc"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain ones after floorplan and the chains are stitched by placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
