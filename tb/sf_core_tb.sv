@@ -1,0 +1,1260 @@
+// ============================================================================
+// sf_core_tb.sv  Self-checking testbench of the switch core
+// ============================================================================
+
+module sf_core_tb;
+  import sf_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Register map and constants
+  // ==========================================================================
+
+  localparam logic [11:0] A_CTRL   = 12'h000;
+  localparam logic [11:0] A_LOCK   = 12'h004;
+  localparam logic [11:0] A_STATUS = 12'h008;
+  localparam logic [11:0] A_ERR    = 12'h00C;
+  localparam logic [11:0] A_IRQ_EN = 12'h010;
+  localparam logic [11:0] A_LOOP   = 12'h014;
+  localparam logic [11:0] A_DROPS  = 12'h018;
+  localparam logic [11:0] A_TABLE  = 12'h800;
+
+  localparam int E_NOBUF      = 0;
+  localparam int E_STRAY      = 2;
+  localparam int E_ORPHAN     = 3;
+  localparam int E_DEST       = 4;
+  localparam int E_FIRST_OPEN = 5;
+  localparam int E_TIMEOUT    = 6;
+  localparam int E_SOS        = 9;
+  localparam int E_PERM       = 10;
+  localparam int E_AHB        = 12;
+
+  localparam int PATTERN_RANDOM = 0;
+  localparam int PATTERN_ROTATE = 1;
+
+  localparam int SKIP_CREDIT  = 1;
+  localparam int IGNORE_READY = 2;
+
+  // ==========================================================================
+  // Signals
+  // ==========================================================================
+
+  logic                      clk;
+  logic                      rst_n;
+  logic                      sos_pulse;
+  logic                      sos_periodic;
+  logic                      sos;
+  logic [PORTS-1:0]          ing_valid;
+  logic [PORTS-1:0]          ing_soc;
+  logic [PORTS*TAG_BITS-1:0] ing_tag;
+  logic [PORTS*64-1:0]       ing_data;
+  logic [PORTS-1:0]          ing_credit;
+  logic [PORTS-1:0]          ing_ready;
+  logic [PORTS-1:0]          egr_valid;
+  logic [PORTS-1:0]          egr_soc;
+  logic [PORTS*64-1:0]       egr_data;
+  logic                      irq;
+  logic                      ahb_hsel;
+  logic [11:0]               ahb_haddr;
+  logic [1:0]                ahb_htrans;
+  logic                      ahb_hwrite;
+  logic [2:0]                ahb_hsize;
+  logic [31:0]               ahb_hwdata;
+  logic                      ahb_hready;
+  logic                      ahb_hreadyout;
+  logic [31:0]               ahb_hrdata;
+  logic                      ahb_hresp;
+  logic                      scan_en;
+  logic [19:0]               scan_in;
+  logic [19:0]               scan_out;
+
+  real     period_ns;
+  string   test;
+  int      seed;
+  longint  cycle;
+  longint  watchdog;
+  longint  release_cycle;
+  int      bench_errors;
+  int      bench_prints;
+
+  assign sos        = sos_pulse | sos_periodic;
+  assign ahb_hready = ahb_hreadyout;
+  assign scan_en    = 1'b0;
+  assign scan_in    = '0;
+
+  // ==========================================================================
+  // Design, model, link partners and bus master
+  // ==========================================================================
+
+  sf_core dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ing_valid     (ing_valid),
+    .ing_soc       (ing_soc),
+    .ing_tag       (ing_tag),
+    .ing_data      (ing_data),
+    .ing_credit    (ing_credit),
+    .ing_ready     (ing_ready),
+    .egr_valid     (egr_valid),
+    .egr_soc       (egr_soc),
+    .egr_data      (egr_data),
+    .sos           (sos),
+    .irq           (irq),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  sf_ref_model u_model (
+    .clk           (clk),
+    .cycle         (cycle),
+    .rst_n         (rst_n),
+    .sos           (sos),
+    .ing_valid     (ing_valid),
+    .ing_soc       (ing_soc),
+    .ing_tag       (ing_tag),
+    .ing_data      (ing_data),
+    .ing_credit    (ing_credit),
+    .ing_ready     (ing_ready),
+    .egr_valid     (egr_valid),
+    .egr_soc       (egr_soc),
+    .egr_data      (egr_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata)
+  );
+
+  sf_link_partner u_partner (
+    .clk        (clk),
+    .cycle      (cycle),
+    .ing_ready  (ing_ready),
+    .ing_credit (ing_credit),
+    .ing_valid  (ing_valid),
+    .ing_soc    (ing_soc),
+    .ing_tag    (ing_tag),
+    .ing_data   (ing_data)
+  );
+
+  sf_ahb_master u_ahb (
+    .clk       (clk),
+    .cycle     (cycle),
+    .rst_n     (rst_n),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hreadyout (ahb_hreadyout),
+    .hrdata    (ahb_hrdata),
+    .hresp     (ahb_hresp)
+  );
+
+  // ==========================================================================
+  // Clock, cycle count and watchdog
+  // ==========================================================================
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    cycle = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge clk) begin
+    if (cycle > watchdog) begin
+      $display("ERROR cycle %0d: watchdog expired in run %s", cycle, test);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  function automatic void fail(string msg);
+    bench_errors++;
+    if (bench_prints < 40) begin
+      $display("ERROR cycle %0d: %s", cycle, msg);
+      bench_prints++;
+    end
+  endfunction
+
+  function automatic void check(logic condition, string msg);
+    if (!condition) begin
+      fail(msg);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Egress log: order per input, output and priority, no duplicate
+  // ==========================================================================
+
+  int     delivered    [int];
+  longint delivered_at [int];
+  int     last_seq     [PORTS*64];
+  longint window_lo;
+  longint window_hi;
+  int     window_cells;
+
+  initial begin
+    for (int k = 0; k < PORTS*64; k++) begin
+      last_seq[k] = -1;
+    end
+    window_lo    = 0;
+    window_hi    = 0;
+    window_cells = 0;
+  end
+
+  always @(posedge clk) begin
+    int          id;
+    int          src;
+    int          key;
+    logic [11:0] tag;
+    for (int o = 0; o < PORTS; o++) begin
+      if (egr_valid[o] && egr_soc[o] && cycle >= u_model.reset_fall + 4) begin
+        id = int'(egr_data[o*64+40 +: 24]);
+        if (!u_partner.sent_port.exists(id)) begin
+          fail($sformatf("egress %0d carries unknown cell %0d", o, id));
+        end else begin
+          src = u_partner.sent_port[id];
+          tag = u_partner.sent_tag[id];
+          key = src*64 + o*4 + int'(tag[5:4]);
+          if (delivered.exists(id)) begin
+            fail($sformatf("cell %0d from input %0d delivered twice", id, src));
+          end
+          if (int'(tag[3:0]) != o) begin
+            fail($sformatf("cell %0d for output %0d left on output %0d", id, tag[3:0], o));
+          end
+          if (u_partner.sent_seq[id] <= last_seq[key]) begin
+            fail($sformatf("cell %0d from input %0d to output %0d priority %0d out of order",
+                           id, src, o, tag[5:4]));
+          end
+          last_seq[key]    = u_partner.sent_seq[id];
+          delivered[id]    = 1;
+          delivered_at[id] = cycle;
+          if (cycle >= window_lo && cycle < window_hi) begin
+            window_cells++;
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Periodic start of slot on the aligned phase
+  // ==========================================================================
+
+  logic periodic_on;
+
+  always @(negedge clk) begin
+    sos_periodic = periodic_on && u_model.aligned && cycle > u_model.align_cycle
+                   && (cycle - u_model.align_cycle) % 16 == 0;
+  end
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  task automatic tick(int count = 1);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cycle < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  function automatic logic [11:0] make_tag(int dest, int prio, logic first, logic last,
+                                           int off1 = 0, int off2 = 0);
+    logic [11:0] tag;
+    tag                       = '0;
+    tag[TAG_DEST_LSB +: 4]    = 4'(dest);
+    tag[TAG_PRIO_LSB +: 2]    = 2'(prio);
+    tag[TAG_LAST]             = last;
+    tag[TAG_OFF1_LSB +: 2]    = 2'(off1);
+    tag[TAG_OFF2_LSB +: 2]    = 2'(off2);
+    tag[TAG_FIRST]            = first;
+    return tag;
+  endfunction
+
+  function automatic logic [11:0] random_tag(int dest, int prio, logic first, logic last);
+    return make_tag(dest, prio, first, last, int'($urandom % 4), int'($urandom % 4));
+  endfunction
+
+  function automatic int pick(logic [15:0] mask);
+    int choice;
+    do begin
+      choice = int'($urandom % 16);
+    end while (!mask[choice]);
+    return choice;
+  endfunction
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    logic        resp;
+    u_ahb.transfer(addr, 1'b1, 3'd2, data, rdata, resp);
+    check(!resp, $sformatf("write to 0x%03h got an ERROR response", addr));
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    logic resp;
+    u_ahb.transfer(addr, 1'b0, 3'd2, 32'h0, data, resp);
+    check(!resp, $sformatf("read of 0x%03h got an ERROR response", addr));
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] mask, logic [31:0] value, string name);
+    logic [31:0] data;
+    reg_read(addr, data);
+    check((data & mask) == (value & mask),
+          $sformatf("%s reads 0x%08h, expected 0x%08h under mask 0x%08h", name, data, value, mask));
+  endtask
+
+  task automatic bad_access(logic [11:0] addr, logic write, logic [2:0] size);
+    logic [31:0] rdata;
+    logic        resp;
+    u_ahb.transfer(addr, write, size, 32'hFFFF_FFFF, rdata, resp);
+    check(resp, $sformatf("access to 0x%03h size %0d got no ERROR response", addr, size));
+  endtask
+
+  // ERR, DROPS and irq against the model once the events have settled
+  task automatic settle_and_check(string step);
+    tick(48);
+    reg_expect(A_ERR, 32'h0000_1FFF, 32'(u_model.err), {"ERR after ", step});
+    reg_expect(A_DROPS, 32'h0000_FFFF, 32'(u_model.drops), {"DROPS after ", step});
+    tick(4);
+    check(irq == u_model.expected_irq(), $sformatf("irq is %0b after %s", irq, step));
+  endtask
+
+  task automatic clear_errors();
+    reg_write(A_ERR, 32'h0000_1FFF);
+    tick(4);
+    check(irq == 1'b0, "irq stays high after ERR is cleared");
+  endtask
+
+  // ==========================================================================
+  // Schedule table
+  // ==========================================================================
+
+  function automatic logic [7:0] random_perm_byte();
+    int order [4];
+    int j;
+    int swap;
+    logic [7:0] value;
+    for (int i = 0; i < 4; i++) begin
+      order[i] = i;
+    end
+    for (int i = 3; i > 0; i--) begin
+      j = int'($urandom % (i + 1));
+      swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+    for (int i = 0; i < 4; i++) begin
+      value[2*i +: 2] = 2'(order[i]);
+    end
+    return value;
+  endfunction
+
+  function automatic logic [63:0] table_entry(int entry, int pattern);
+    logic [63:0] word;
+    for (int b = 0; b < 8; b++) begin
+      if (pattern == PATTERN_ROTATE) begin
+        if (b < 4) begin
+          word[8*b +: 8] = 8'hE4;
+        end else begin
+          for (int i = 0; i < 4; i++) begin
+            word[8*b + 2*i +: 2] = 2'((i + entry) % 4);
+          end
+        end
+      end else begin
+        word[8*b +: 8] = random_perm_byte();
+      end
+    end
+    return word;
+  endfunction
+
+  task automatic write_entry(int entry, logic [63:0] word);
+    reg_write(A_TABLE + 12'(8*entry), word[31:0]);
+    reg_write(A_TABLE + 12'(8*entry + 4), word[63:32]);
+  endtask
+
+  task automatic fill_table(int entries, int pattern);
+    for (int e = 0; e < entries; e++) begin
+      write_entry(e, table_entry(e, pattern));
+    end
+  endtask
+
+  // ==========================================================================
+  // Reset, bring-up, enable and disable
+  // ==========================================================================
+
+  task automatic core_reset(int length);
+    rst_n = 1'b0;
+    tick(length);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+  endtask
+
+  task automatic wait_ports_up();
+    longint limit;
+    logic   ready;
+    limit = cycle + 200;
+    do begin
+      tick(1);
+      ready = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!u_model.port_up[p] || u_partner.credits[p] + u_model.held[p] != QUEUE_DEPTH) begin
+          ready = 1'b0;
+        end
+      end
+    end while (!ready && cycle < limit);
+    check(ready, "ports did not receive their initial credits");
+  endtask
+
+  task automatic bring_up(int pattern);
+    core_reset(16);
+    tick(2);
+    wait_ports_up();
+    fill_table(256, pattern);
+  endtask
+
+  // The sos cycle is chosen relative to reset release so that every phase of
+  // the free-running SRAM rotation can be reached.
+  task automatic start_dispatch(logic swap, int phase);
+    reg_write(A_CTRL, swap ? 32'h0000_0101 : 32'h0000_0001);
+    tick(6);
+    while (((cycle - release_cycle) % 4) != longint'(phase)) begin
+      tick(1);
+    end
+    sos_pulse = 1'b1;
+    tick(1);
+    sos_pulse = 1'b0;
+  endtask
+
+  task automatic stop_dispatch();
+    while (u_model.slot_phase() < 2 || u_model.slot_phase() > 5) begin
+      tick(1);
+    end
+    reg_write(A_CTRL, 32'h0);
+    while (u_model.aligned) begin
+      tick(1);
+    end
+  endtask
+
+  task automatic drain(int limit);
+    longint stop;
+    stop = cycle + limit;
+    while ((!u_partner.all_idle() || u_model.cells_in_flight() != 0) && cycle < stop) begin
+      tick(1);
+    end
+    check(u_partner.all_idle() && u_model.cells_in_flight() == 0,
+          $sformatf("traffic did not drain (%0d cells in flight)", u_model.cells_in_flight()));
+  endtask
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+
+  // Random packets on the ports of port_mask: a packet starts in an interval
+  // with load_pct probability and takes consecutive intervals on its link.
+  task automatic random_traffic(logic [15:0] port_mask, longint start, int slots, int load_pct,
+                                logic [15:0] dest_mask, logic [3:0] prio_mask,
+                                int multi_pct, int max_length);
+    longint t;
+    longint stop;
+    int     dest;
+    int     prio;
+    int     length;
+    for (int p = 0; p < PORTS; p++) begin
+      if (port_mask[p]) begin
+        t = start + longint'($urandom % 16);
+        stop = start + 16*slots;
+        while (t < stop) begin
+          if (int'($urandom % 100) < load_pct) begin
+            dest = pick(dest_mask);
+            do begin
+              prio = int'($urandom % 4);
+            end while (!prio_mask[prio]);
+            length = 1;
+            if (int'($urandom % 100) < multi_pct) begin
+              length = 2 + int'($urandom % (max_length - 1));
+            end
+            for (int c = 0; c < length; c++) begin
+              u_partner.push_cell(p, random_tag(dest, prio, c == 0, c == length - 1), t);
+              t += 16;
+            end
+          end else begin
+            t += 16;
+          end
+        end
+      end
+    end
+  endtask
+
+  // Exactly 40 % of the intervals of one segment carry a cell, at random
+  // positions, as packets of one to six cells.
+  task automatic plan_segment(int p, longint base, int first_interval, int intervals);
+    int cells;
+    int total;
+    int length;
+    int lengths [$];
+    int gaps    [$];
+    int position;
+    int dest;
+    int prio;
+    cells = (intervals * 2 + 2) / 5;
+    total = 0;
+    while (total < cells) begin
+      length = ($urandom % 2 == 0) ? 1 : 2 + int'($urandom % 5);
+      if (total + length > cells) begin
+        length = cells - total;
+      end
+      lengths.push_back(length);
+      total += length;
+    end
+    for (int k = 0; k <= lengths.size(); k++) begin
+      gaps.push_back(0);
+    end
+    for (int k = 0; k < intervals - cells; k++) begin
+      gaps[$urandom % gaps.size()]++;
+    end
+    position = first_interval + gaps[0];
+    foreach (lengths[k]) begin
+      dest = int'($urandom % 16);
+      prio = int'($urandom % 4);
+      for (int c = 0; c < lengths[k]; c++) begin
+        u_partner.push_cell(p, random_tag(dest, prio, c == 0, c == lengths[k] - 1),
+                            base + 16*(position + c));
+      end
+      position += lengths[k] + gaps[k+1];
+    end
+  endtask
+
+  // ==========================================================================
+  // End of run
+  // ==========================================================================
+
+  task automatic finish_run();
+    byte state;
+    int  total;
+    drain(20000);
+    tick(40);
+    reg_expect(A_ERR, 32'h0000_1FFF, 32'(u_model.err), "ERR at the end");
+    reg_expect(A_DROPS, 32'h0000_FFFF, 32'(u_model.drops), "DROPS at the end");
+    for (int p = 0; p < PORTS; p++) begin
+      check(u_partner.credits[p] == QUEUE_DEPTH - u_model.nobuf_count[p],
+            $sformatf("partner %0d holds %0d credits at the end", p, u_partner.credits[p]));
+    end
+    for (int id = 1; id < u_partner.next_id; id++) begin
+      state = u_model.fate_of(id);
+      case (state)
+        "X":     check(delivered.exists(id), $sformatf("cell %0d from input %0d was lost", id, u_partner.sent_port[id]));
+        "L":     ;
+        "A":     fail($sformatf("cell %0d is still queued at the end", id));
+        default: check(!delivered.exists(id), $sformatf("dropped cell %0d was delivered", id));
+      endcase
+    end
+    total = bench_errors + u_model.errors + u_partner.errors + u_ahb.errors;
+    $display("cells sent %0d, dispatched %0d, delivered %0d, blocked %0d, retried next slot %0d",
+             u_partner.next_id - 1, u_model.stat_dispatched, u_model.stat_delivered,
+             u_model.stat_blocked, u_model.stat_retry_next);
+    $display("ERR 0x%04h, DROPS %0d, aborts %0d, discards %0d, lock refusals %0d, priority losses %0d, swaps %0d, PERM words %0d",
+             u_model.err, u_model.drops, u_model.stat_aborts, u_model.stat_discards, u_model.stat_lock_refused,
+             u_model.stat_prio_loss, u_model.stat_swaps, u_model.stat_perm);
+    $display("errors: bench %0d, model %0d, partner %0d, bus %0d",
+             bench_errors, u_model.errors, u_partner.errors, u_ahb.errors);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic run_workload();
+    int     warm;
+    int     window;
+    int     tail;
+    longint start;
+    int     phase [PORTS];
+    int     offered;
+    logic [31:0] loop_value;
+    real    offered_pct;
+    real    accepted_pct;
+
+    warm   = 50;
+    window = 640;
+    tail   = 30;
+    watchdog = 40000;
+    bring_up(PATTERN_RANDOM);
+    start_dispatch(1'b1, 0);
+    start = cycle + 32;
+    window_lo = start + 16*warm;
+    window_hi = start + 16*(warm + window);
+    for (int p = 0; p < PORTS; p++) begin
+      phase[p] = int'($urandom % 16);
+      plan_segment(p, start + phase[p], 0, warm);
+      plan_segment(p, start + phase[p], warm, window);
+      plan_segment(p, start + phase[p], warm + window, tail);
+    end
+
+    wait_until(window_hi + 16);
+    reg_read(A_LOOP, loop_value);
+    check(loop_value[4:0] != 0, "LOOP reads zero while dispatching");
+
+    offered = 0;
+    for (int id = 1; id < u_partner.next_id; id++) begin
+      if (u_partner.sent_cycle[id] >= window_lo + phase[u_partner.sent_port[id]]
+          && u_partner.sent_cycle[id] < window_hi + phase[u_partner.sent_port[id]]) begin
+        offered++;
+      end
+    end
+    offered_pct  = 100.0 * real'(offered) / real'(PORTS * window);
+    accepted_pct = 100.0 * real'(window_cells) / real'(PORTS * window);
+    $display("FIGURE offered_load_pct %.2f", offered_pct);
+    $display("FIGURE accepted_load_pct %.2f", accepted_pct);
+    $display("FIGURE loop_cycles %0d", loop_value[4:0]);
+    $display("FIGURE window_start_ns %.1f", real'(window_lo) * period_ns);
+    $display("FIGURE window_end_ns %.1f", real'(window_hi) * period_ns);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: contention and priorities
+  // ==========================================================================
+
+  task automatic run_contention();
+    longint start;
+    watchdog = 20000;
+    bring_up(PATTERN_RANDOM);
+    start_dispatch(1'b1, 1);
+
+    // Hot spot on output 5, priority set by the input
+    start = cycle + 24;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 5; k++) begin
+        u_partner.push_cell(p, random_tag(5, p % 4, 1'b1, 1'b1), start);
+      end
+    end
+    drain(6000);
+
+    // Four outputs under heavy random load
+    random_traffic(16'hFFFF, cycle + 16, 40, 80, 16'h00F0, 4'hF, 0, 1);
+    drain(6000);
+
+    // Two groups of outputs behind one stage 4 element
+    random_traffic(16'hFFFF, cycle + 16, 30, 70, 16'hC00C, 4'b1001, 0, 1);
+    drain(6000);
+
+    check(u_model.stat_retry_next > 0, "no cell was blocked in one slot and delivered in the next");
+    check(u_model.stat_prio_loss > 0, "no cell lost to a higher priority");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: packets and locks
+  // ==========================================================================
+
+  task automatic run_packets();
+    longint start;
+    watchdog = 20000;
+    bring_up(PATTERN_RANDOM);
+    start_dispatch(1'b1, 2);
+    start = cycle + 24;
+
+    // Packet from input 2 locks output 9 against inputs 7 and 11
+    for (int c = 0; c < 6; c++) begin
+      u_partner.push_cell(2, random_tag(9, 1, c == 0, c == 5), start);
+    end
+    for (int c = 0; c < 3; c++) begin
+      u_partner.push_cell(7, random_tag(9, 3, 1'b1, 1'b1), start + 60);
+    end
+    for (int c = 0; c < 3; c++) begin
+      u_partner.push_cell(11, random_tag(9, 0, c == 0, c == 2), start + 60);
+    end
+
+    // One-cell packet dispatched while a slow packet of input 12 is open
+    u_partner.push_cell(12, random_tag(9, 0, 1'b1, 1'b1), start + 40);
+    for (int c = 0; c < 4; c++) begin
+      u_partner.push_cell(12, random_tag(14, 2, c == 0, c == 3), start + 60 + 48*c);
+    end
+
+    // Continuation with a wrong destination on input 4
+    u_partner.push_cell(4, random_tag(3, 2, 1'b1, 1'b0), start);
+    u_partner.push_cell(4, random_tag(3, 2, 1'b0, 1'b0), start);
+    u_partner.push_cell(4, random_tag(12, 2, 1'b0, 1'b0), start);
+    u_partner.push_cell(4, random_tag(3, 2, 1'b0, 1'b0), start);
+    u_partner.push_cell(4, random_tag(3, 2, 1'b0, 1'b1), start);
+
+    // First cells while a packet is open on input 5, same and other priority
+    u_partner.push_cell(5, random_tag(6, 0, 1'b1, 1'b0), start);
+    u_partner.push_cell(5, random_tag(6, 0, 1'b0, 1'b0), start);
+    u_partner.push_cell(5, random_tag(1, 0, 1'b1, 1'b1), start);
+    u_partner.push_cell(5, random_tag(2, 3, 1'b1, 1'b0), start);
+    u_partner.push_cell(5, random_tag(6, 0, 1'b0, 1'b0), start);
+    u_partner.push_cell(5, random_tag(6, 0, 1'b0, 1'b1), start);
+
+    // Continuation of another priority on input 6
+    u_partner.push_cell(6, random_tag(0, 1, 1'b1, 1'b0), start);
+    u_partner.push_cell(6, random_tag(0, 3, 1'b0, 1'b0), start);
+    u_partner.push_cell(6, random_tag(0, 1, 1'b0, 1'b1), start);
+    drain(6000);
+
+    // Random packets into four outputs
+    random_traffic(16'hFF00, cycle + 16, 50, 70, 16'hF000, 4'hF, 60, 5);
+    random_traffic(16'h00FF, cycle + 16, 50, 40, 16'h0F0F, 4'hF, 50, 4);
+    drain(8000);
+
+    check(u_model.stat_lock_refused > 0, "no cell was refused by a locked output");
+    check(u_model.stat_first_in_packet > 0, "no one-cell packet left while a packet was in progress");
+    check(u_model.err[E_DEST] && u_model.err[E_FIRST_OPEN] && u_model.err[E_ORPHAN],
+          "the packet errors were not all reached");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: protocol errors
+  // ==========================================================================
+
+  task automatic run_errors();
+    longint start;
+    watchdog = 20000;
+    bring_up(PATTERN_RANDOM);
+
+    // NOBUF with dispatch off: sixteen cells fill input 3, the next is dropped
+    for (int c = 0; c < QUEUE_DEPTH; c++) begin
+      u_partner.push_cell(3, random_tag(c, c % 4, 1'b1, 1'b1), cycle);
+    end
+    u_partner.push_cell(3, random_tag(0, 0, 1'b1, 1'b1), cycle, SKIP_CREDIT);
+    while (!u_partner.port_idle(3)) begin
+      tick(1);
+    end
+    settle_and_check("NOBUF");
+    check(u_model.err == 13'(1 << E_NOBUF), "NOBUF case raised other errors");
+    reg_write(A_ERR, 32'(1 << E_NOBUF));
+    settle_and_check("ERR clear with DROPS kept");
+    start_dispatch(1'b1, 3);
+    drain(3000);
+
+    // Masked interrupt
+    reg_write(A_IRQ_EN, 32'h0000_1FFF);
+    settle_and_check("IRQ_EN set");
+
+    // TRUNC by valid low
+    u_partner.push_short(5, random_tag(2, 1, 1'b1, 1'b1), 7, cycle, 1'b0);
+    drain(2000);
+    settle_and_check("TRUNC by valid low");
+    check(irq, "irq low with TRUNC enabled");
+    clear_errors();
+
+    // TRUNC by a new soc, the second cell goes through
+    start = cycle;
+    u_partner.push_short(6, random_tag(2, 1, 1'b1, 1'b1), 9, start, 1'b1);
+    u_partner.push_cell(6, random_tag(8, 2, 1'b1, 1'b1), start);
+    drain(2000);
+    settle_and_check("TRUNC by soc");
+    clear_errors();
+
+    // STRAY
+    u_partner.push_stray(7, 3, cycle);
+    drain(2000);
+    settle_and_check("STRAY");
+    clear_errors();
+
+    // ORPHAN with no open packet
+    u_partner.push_cell(8, random_tag(4, 1, 1'b0, 1'b1), cycle);
+    drain(2000);
+    settle_and_check("ORPHAN");
+    clear_errors();
+
+    // ORPHAN of another priority, DEST and FIRST_OPEN inside open packets
+    start = cycle;
+    u_partner.push_cell(9, random_tag(4, 1, 1'b1, 1'b0), start);
+    u_partner.push_cell(9, random_tag(4, 2, 1'b0, 1'b0), start);
+    u_partner.push_cell(9, random_tag(4, 1, 1'b0, 1'b1), start);
+    drain(2000);
+    settle_and_check("ORPHAN of another priority");
+    clear_errors();
+
+    start = cycle;
+    u_partner.push_cell(10, random_tag(11, 2, 1'b1, 1'b0), start);
+    u_partner.push_cell(10, random_tag(12, 2, 1'b0, 1'b0), start);
+    u_partner.push_cell(10, random_tag(11, 2, 1'b0, 1'b1), start);
+    drain(2000);
+    settle_and_check("DEST");
+    clear_errors();
+
+    start = cycle;
+    u_partner.push_cell(11, random_tag(13, 3, 1'b1, 1'b0), start);
+    u_partner.push_cell(11, random_tag(14, 3, 1'b1, 1'b1), start);
+    u_partner.push_cell(11, random_tag(13, 3, 1'b0, 1'b1), start);
+    drain(2000);
+    settle_and_check("FIRST_OPEN");
+    clear_errors();
+
+    // DROPS clears on any write
+    reg_write(A_DROPS, 32'h0);
+    settle_and_check("DROPS write");
+
+    // Mask selects the interrupt source
+    reg_write(A_IRQ_EN, 32'(1 << E_STRAY));
+    u_partner.push_short(12, random_tag(1, 0, 1'b1, 1'b1), 5, cycle, 1'b0);
+    drain(2000);
+    settle_and_check("TRUNC masked");
+    check(!irq, "irq high for a masked error");
+    u_partner.push_stray(12, 1, cycle);
+    drain(2000);
+    settle_and_check("STRAY unmasked");
+    check(irq, "irq low for an unmasked error");
+    clear_errors();
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: credits and ing_ready
+  // ==========================================================================
+
+  task automatic run_credits();
+    longint start;
+    int     aborts;
+    watchdog = 24000;
+    bring_up(PATTERN_RANDOM);
+    reg_write(A_LOCK, 32'd6);
+    start_dispatch(1'b1, 0);
+
+    // Back pressure: eight inputs at full rate into two outputs
+    start = cycle + 16;
+    for (int p = 0; p < 8; p++) begin
+      for (int c = 0; c < 24; c++) begin
+        u_partner.push_cell(p, random_tag(c % 2, int'($urandom % 4), 1'b1, 1'b1), start);
+      end
+    end
+    drain(8000);
+
+    // A packet that times out, then twenty continuations that are all dropped
+    aborts = u_model.stat_aborts;
+    u_partner.push_cell(12, random_tag(13, 1, 1'b1, 1'b0), cycle);
+    u_partner.push_cell(12, random_tag(13, 1, 1'b0, 1'b0), cycle);
+    while (u_model.stat_aborts == aborts) begin
+      tick(1);
+    end
+    tick(8);
+    for (int c = 0; c < 20; c++) begin
+      u_partner.push_cell(12, random_tag(13, 1, 1'b0, c == 19), cycle);
+    end
+    u_partner.push_cell(12, random_tag(13, 1, 1'b1, 1'b1), cycle);
+    drain(4000);
+    check(u_model.err[E_TIMEOUT] && u_model.err[E_ORPHAN], "the aborted packet was not seen");
+
+    // Reset of the core alone: partners keep their counts until ing_ready falls
+    settle_and_check("aborted packet");
+    core_reset(20);
+    tick(2);
+    wait_ports_up();
+    fill_table(256, PATTERN_RANDOM);
+    start_dispatch(1'b1, 1);
+    random_traffic(16'hFFFF, cycle + 16, 30, 50, 16'hFFFF, 4'hF, 30, 4);
+    check(u_partner.max_credits <= QUEUE_DEPTH, "a partner held more credits than buffers");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: AHB registers and schedule tables
+  // ==========================================================================
+
+  task automatic check_status(logic aligned, logic pending, logic live);
+    logic [31:0] data;
+    int          index;
+    reg_read(A_STATUS, data);
+    check(data[0] == aligned && data[1] == pending && data[2] == live,
+          $sformatf("STATUS reads 0x%08h, expected aligned %0b pending %0b live %0b",
+                    data, aligned, pending, live));
+    if (aligned) begin
+      index = int'(data[15:8]);
+      check(((index - int'(u_model.cur_index) + 256) % 256) <= 1
+            || ((int'(u_model.cur_index) - index + 256) % 256) <= 1,
+            $sformatf("STATUS slot index %0d, model %0d", index, u_model.cur_index));
+    end
+  endtask
+
+  task automatic run_ahb();
+    logic [63:0] word;
+    logic [31:0] data;
+    int          entry;
+    watchdog = 30000;
+    core_reset(16);
+    tick(2);
+    wait_ports_up();
+
+    // Reset values
+    reg_expect(A_CTRL,   32'h0000_0101, 32'h0, "CTRL");
+    reg_expect(A_LOCK,   32'h0000_00FF, 32'd32, "LOCK");
+    reg_expect(A_STATUS, 32'h0000_FF07, 32'h0, "STATUS");
+    reg_expect(A_ERR,    32'h0000_1FFF, 32'h0, "ERR");
+    reg_expect(A_IRQ_EN, 32'h0000_1FFF, 32'h0, "IRQ_EN");
+    reg_expect(A_DROPS,  32'h0000_FFFF, 32'h0, "DROPS");
+    check(!irq, "irq high after reset");
+
+    // Read and write
+    reg_write(A_LOCK, 32'h0000_00A5);
+    reg_expect(A_LOCK, 32'h0000_00FF, 32'h0000_00A5, "LOCK");
+    reg_write(A_LOCK, 32'd32);
+    reg_write(A_IRQ_EN, 32'h0000_1555);
+    reg_expect(A_IRQ_EN, 32'h0000_1FFF, 32'h0000_1555, "IRQ_EN");
+    reg_write(A_IRQ_EN, 32'h0);
+
+    // Invalid accesses
+    bad_access(12'h01C, 1'b0, 3'd2);
+    bad_access(12'h100, 1'b1, 3'd2);
+    bad_access(12'h7FC, 1'b0, 3'd2);
+    bad_access(A_LOCK, 1'b0, 3'd0);
+    bad_access(A_CTRL, 1'b1, 3'd1);
+    reg_expect(A_LOCK, 32'h0000_00FF, 32'd32, "LOCK after a rejected write");
+    reg_expect(A_CTRL, 32'h0000_0101, 32'h0, "CTRL after a rejected write");
+    u_partner.push_stray(1, 2, cycle);
+    settle_and_check("invalid accesses");
+    reg_write(A_ERR, 32'(1 << E_AHB));
+    settle_and_check("clearing AHB only");
+    check(u_model.err == 13'(1 << E_STRAY), "ERR clear of one bit went wrong in the model");
+    clear_errors();
+
+    // Shadow table with two words that are not permutations
+    for (int e = 0; e < 256; e++) begin
+      word = table_entry(e, PATTERN_RANDOM);
+      if (e == 7) begin
+        word[31:24] = 8'h00;
+      end
+      if (e == 200) begin
+        word[55:48] = 8'h5A;
+      end
+      write_entry(e, word);
+    end
+    for (int k = 0; k < 12; k++) begin
+      entry = (k < 2) ? ((k == 0) ? 7 : 200) : int'($urandom % 256);
+      reg_read(A_TABLE + 12'(8*entry), data);
+      reg_read(A_TABLE + 12'(8*entry + 4), data);
+    end
+
+    // Swap request pending until the first slot
+    reg_write(A_CTRL, 32'h0000_0100);
+    reg_expect(A_CTRL, 32'h0000_0101, 32'h0000_0100, "CTRL with a swap request");
+    reg_write(A_CTRL, 32'h0000_0000);
+    reg_expect(A_CTRL, 32'h0000_0101, 32'h0000_0100, "CTRL after writing 0 to the swap bit");
+    check_status(1'b0, 1'b1, 1'b0);
+    start_dispatch(1'b0, 2);
+    tick(60);
+    check_status(1'b1, 1'b0, 1'b1);
+
+    // Traffic through both tables and the wrap
+    random_traffic(16'hFFFF, cycle + 16, 290, 45, 16'hFFFF, 4'hF, 30, 4);
+    tick(300);
+    fill_table(256, PATTERN_RANDOM);
+    for (int k = 0; k < 8; k++) begin
+      entry = int'($urandom % 256);
+      reg_read(A_TABLE + 12'(8*entry), data);
+      reg_read(A_TABLE + 12'(8*entry + 4), data);
+    end
+    while (u_model.slot_phase() != 4) begin
+      tick(1);
+    end
+    reg_write(A_CTRL, 32'h0000_0101);
+    reg_expect(A_CTRL, 32'h0000_0101, 32'h0000_0101, "CTRL with the second swap request");
+    check_status(1'b1, 1'b1, 1'b1);
+    while (u_model.stat_swaps < 2) begin
+      tick(1);
+    end
+    tick(60);
+    check_status(1'b1, 1'b0, 1'b0);
+    reg_read(A_LOOP, data);
+    check(data[4:0] != 0, "LOOP reads zero while dispatching");
+    drain(8000);
+    check(u_model.err[E_PERM], "the words that are not permutations were never used");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: reset in mid-traffic
+  // ==========================================================================
+
+  task automatic run_reset();
+    logic [31:0] data;
+    longint      fall;
+    int          early_id;
+    watchdog = 24000;
+    bring_up(PATTERN_RANDOM);
+    start_dispatch(1'b1, 1);
+    random_traffic(16'hFFFF, cycle + 16, 120, 60, 16'hFFFF, 4'hF, 40, 5);
+    tick(16*40 + 7);
+
+    // Reset while cells are everywhere; a partner that ignores ing_ready
+    // sends one cell that must vanish
+    u_partner.flush(6);
+    u_partner.flush(9);
+    fall = cycle;
+    u_partner.push_cell(9, random_tag(3, 0, 1'b1, 1'b1), fall + 6, IGNORE_READY);
+    u_partner.push_cell(6, random_tag(4, 2, 1'b1, 1'b1), 0, SKIP_CREDIT);
+    rst_n = 1'b0;
+    tick(30);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+
+    // Write and read in the first cycle after reset
+    reg_write(A_LOCK, 32'h0000_0055);
+    reg_read(A_LOCK, data);
+    check(data[7:0] == 8'h55, $sformatf("LOCK written in the first cycle after reset reads 0x%02h", data[7:0]));
+    reg_write(A_LOCK, 32'd32);
+    tick(2);
+    wait_ports_up();
+    early_id = 0;
+    for (int id = u_partner.next_id - 1; id > 0 && u_partner.sent_cycle[id] >= release_cycle; id--) begin
+      if (u_partner.sent_port[id] == 6) begin
+        early_id = id;
+      end
+    end
+    check(early_id > 0 && u_partner.sent_cycle[early_id] == u_model.ready_rise[6] + 1,
+          "the cell on input 6 did not start in the first cycle after ing_ready rose");
+    fill_table(256, PATTERN_RANDOM);
+    start_dispatch(1'b1, 3);
+    drain(8000);
+    random_traffic(16'hFFFF, cycle + 16, 30, 50, 16'hFFFF, 4'hF, 30, 4);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: enable, disable and sos alignment
+  // ==========================================================================
+
+  task automatic full_rate_burst(int cells, int shift);
+    longint start;
+    start = cycle + 8;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < cells; k++) begin
+        u_partner.push_cell(p, random_tag((p + k + shift) % 16, int'($urandom % 4), 1'b1, 1'b1), start);
+      end
+    end
+  endtask
+
+  task automatic run_enable();
+    longint aligned_at;
+    watchdog = 24000;
+    bring_up(PATTERN_RANDOM);
+    reg_write(A_LOCK, 32'd8);
+
+    // Every rotation phase against the slot counter
+    for (int phase = 0; phase < 4; phase++) begin
+      start_dispatch(phase == 0, phase);
+      periodic_on = (phase == 1);
+      full_rate_burst(10, phase);
+      if (phase == 2) begin
+        tick(100);
+        aligned_at = u_model.align_cycle;
+        while ((cycle - aligned_at) % 16 != 5) begin
+          tick(1);
+        end
+        sos_pulse = 1'b1;
+        tick(1);
+        sos_pulse = 1'b0;
+      end
+      drain(4000);
+      periodic_on = 1'b0;
+      stop_dispatch();
+      settle_and_check($sformatf("phase %0d", phase));
+      if (phase == 2) begin
+        check(u_model.err == 13'(1 << E_SOS), "the late sos was not flagged");
+        clear_errors();
+      end
+    end
+
+    // Dispatch off for longer than the lock limit inside a packet
+    start_dispatch(1'b0, 1);
+    for (int c = 0; c < 6; c++) begin
+      u_partner.push_cell(3, random_tag(10, 2, c == 0, c == 5), cycle + 8);
+    end
+    full_rate_burst(3, 7);
+    while (!u_model.prog[3]) begin
+      tick(1);
+    end
+    stop_dispatch();
+    tick(16*14);
+    start_dispatch(1'b0, 2);
+    drain(4000);
+    check(!u_model.err[E_TIMEOUT], "a packet timed out while dispatch was off");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: two long packets meeting at stage 3
+  // ==========================================================================
+
+  task automatic run_starvation();
+    longint start;
+    longint first_dispatch;
+    int     first_id;
+    watchdog = 16000;
+    bring_up(PATTERN_ROTATE);
+    start_dispatch(1'b1, 0);
+    start = cycle + 24;
+    first_id = u_partner.next_id;
+
+    // Inputs 0 and 4 reach stage 3 element 0 on neighbouring ports
+    for (int c = 0; c < 20; c++) begin
+      u_partner.push_cell(0, make_tag(1, 1, c == 0, c == 19), start);
+      u_partner.push_cell(4, make_tag(2, 1, c == 0, c == 19), start);
+    end
+    drain(6000);
+    first_dispatch = start + 16 + 10;
+    for (int id = first_id; id < u_partner.next_id; id++) begin
+      check(delivered.exists(id) && delivered_at[id] <= first_dispatch + 16*60 + 30,
+            $sformatf("cell %0d of input %0d not delivered within 60 slots", id, u_partner.sent_port[id]));
+    end
+    check(!u_model.err[E_TIMEOUT], "a lock timed out");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: lock timeout against a late continuation
+  // ==========================================================================
+
+  task automatic run_timeout();
+    longint abort_at;
+    int     limit;
+    limit = 8;
+    watchdog = 16000;
+    bring_up(PATTERN_RANDOM);
+    reg_write(A_LOCK, 32'(limit));
+    start_dispatch(1'b1, 3);
+
+    // Resumed one slot before the timeout: the packet completes
+    for (int c = 0; c < 3; c++) begin
+      u_partner.push_cell(5, random_tag(12, 2, c == 0, 1'b0), cycle + 8);
+    end
+    while (!u_partner.port_idle(5) || u_model.held[5] != 0) begin
+      tick(1);
+    end
+    abort_at = u_model.prog_confirm[5] + 16*limit;
+    check(u_model.prog[5], "packet of input 5 not in progress");
+    u_partner.push_cell(5, random_tag(12, 2, 1'b0, 1'b0), abort_at - 45);
+    u_partner.push_cell(5, random_tag(12, 2, 1'b0, 1'b1), abort_at - 29);
+    drain(3000);
+    settle_and_check("resume before the timeout");
+    check(!u_model.err[E_TIMEOUT], "packet resumed in time was aborted");
+
+    // Resumed around the timeout: one queued, one in flight, one late
+    for (int c = 0; c < 3; c++) begin
+      u_partner.push_cell(5, random_tag(12, 2, c == 0, 1'b0), cycle + 8);
+    end
+    while (!u_partner.port_idle(5) || u_model.held[5] != 0) begin
+      tick(1);
+    end
+    abort_at = u_model.prog_confirm[5] + 16*limit;
+    u_partner.push_cell(5, random_tag(12, 2, 1'b0, 1'b0), abort_at - 20);
+    u_partner.push_cell(5, random_tag(12, 2, 1'b0, 1'b0), abort_at - 4);
+    u_partner.push_cell(5, random_tag(12, 2, 1'b0, 1'b1), abort_at + 12);
+    u_partner.push_cell(5, random_tag(12, 2, 1'b1, 1'b1), abort_at + 28);
+    drain(3000);
+    settle_and_check("resume around the timeout");
+    check(u_model.err[E_TIMEOUT] && u_model.err[E_ORPHAN], "timeout or ORPHAN not reached");
+    check(u_model.stat_discards == 1, $sformatf("%0d queued continuations discarded, expected 1", u_model.stat_discards));
+    check(delivered.exists(u_partner.next_id - 1), "first cell after the timeout was not delivered");
+    clear_errors();
+
+    // Resumed just before the timeout: the continuation waits at the head
+    // when the packet is aborted, the next one is in flight
+    for (int c = 0; c < 2; c++) begin
+      u_partner.push_cell(5, random_tag(12, 2, c == 0, 1'b0), cycle + 8);
+    end
+    while (!u_partner.port_idle(5) || u_model.held[5] != 0) begin
+      tick(1);
+    end
+    abort_at = u_model.prog_confirm[5] + 16*limit;
+    u_partner.push_cell(5, random_tag(12, 2, 1'b0, 1'b0), abort_at - 27);
+    u_partner.push_cell(5, random_tag(12, 2, 1'b0, 1'b1), abort_at - 27);
+    u_partner.push_cell(5, random_tag(12, 2, 1'b1, 1'b1), abort_at + 5);
+    drain(3000);
+    settle_and_check("continuation at the head at the timeout");
+    check(u_model.stat_discards == 2, $sformatf("%0d queued continuations discarded, expected 2", u_model.stat_discards));
+    check(delivered.exists(u_partner.next_id - 1), "first cell after the second timeout was not delivered");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    rst_n        = 1'b0;
+    sos_pulse    = 1'b0;
+    periodic_on  = 1'b0;
+    bench_errors = 0;
+    bench_prints = 0;
+    watchdog     = 1000;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    $display("run %s seed %0d period %.3f ns", test, seed, period_ns);
+    case (test)
+      "workload":    run_workload();
+      "contention":  run_contention();
+      "packets":     run_packets();
+      "errors":      run_errors();
+      "credits":     run_credits();
+      "ahb":         run_ahb();
+      "reset":       run_reset();
+      "sos_phase":   run_enable();
+      "starvation":  run_starvation();
+      "timeout":     run_timeout();
+      default: begin
+        $display("ERROR unknown run %s", test);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
