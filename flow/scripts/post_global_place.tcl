@@ -1,0 +1,8 @@
+# ============================================================================
+# post_global_place.tcl  Scan stitching and supplies after global placement
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+
+# Buffers added by timing-driven placement have no supply connection yet
+global_connect

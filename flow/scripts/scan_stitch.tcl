@@ -1,0 +1,94 @@
+# ============================================================================
+# scan_stitch.tcl  Scan chains ordered by placed location
+# ============================================================================
+
+set block [ord::get_db_block]
+set chain_ids $::env(SF_SCAN_CHAINS)
+set bin_width [ord::microns_to_dbu 2.16]
+
+# Placed scan flops
+set flops {}
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  lappend flops [list $inst $x $y]
+}
+set total [llength $flops]
+if { $total == 0 } {
+  utl::error FLW 911 "No scan flops to stitch."
+}
+set flops [lsort -integer -index 1 $flops]
+
+set chain_count [llength $chain_ids]
+for { set k 0 } { $k < $chain_count } { incr k } {
+  set id [lindex $chain_ids $k]
+  set first [expr { $k * $total / $chain_count }]
+  set last  [expr { ($k + 1) * $total / $chain_count - 1 }]
+
+  # Serpentine order in columns of one bin width
+  set members {}
+  foreach flop [lrange $flops $first $last] {
+    lassign $flop inst x y
+    set column [expr { $x / $bin_width }]
+    set rank [expr { $column % 2 ? -$y : $y }]
+    lappend members [list $inst $column $rank]
+  }
+  set members [lsort -integer -index 2 $members]
+  set members [lsort -integer -index 1 $members]
+
+  # Chain input, behind the port buffer if there is one
+  set scan_in [$block findBTerm "scan_in\[$id\]"]
+  if { $scan_in == "NULL" } {
+    utl::error FLW 912 "Port scan_in\[$id\] not found."
+  }
+  set previous [$scan_in getNet]
+  foreach iterm [$previous getITerms] {
+    if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      set previous [[[$iterm getInst] getFirstOutput] getNet]
+    }
+  }
+
+  foreach member $members {
+    set inst [lindex $member 0]
+    set shift_in [$inst findITerm SI]
+    $shift_in disconnect
+    $shift_in connect $previous
+    set shift_out [$inst findITerm QN]
+    set previous [$shift_out getNet]
+    if { $previous == "NULL" } {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+      $shift_out connect $previous
+    }
+  }
+
+  # Chain output replaces the tie cell that held scan_out low
+  set scan_out [$block findBTerm "scan_out\[$id\]"]
+  if { $scan_out == "NULL" } {
+    utl::error FLW 913 "Port scan_out\[$id\] not found."
+  }
+  set port_net [$scan_out getNet]
+  set driver [$port_net getFirstOutput]
+  if { $driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    set load [[$driver getInst] findITerm A]
+    set tie_net [$load getNet]
+    $load disconnect
+    $load connect $previous
+  } else {
+    set tie_net $port_net
+    $scan_out disconnect
+    $scan_out connect $previous
+  }
+  set tie [$tie_net getFirstOutput]
+  if { $tie == "NULL" || ![string match TIELO* [[[$tie getInst] getMaster] getName]] } {
+    utl::error FLW 914 "scan_out\[$id\] was not tied low, so it cannot take a chain."
+  }
+  if { [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0 } {
+    odb::dbInst_destroy [$tie getInst]
+    odb::dbNet_destroy $tie_net
+  }
+  utl::info FLW 915 "Chain $id: [llength $members] flops."
+}

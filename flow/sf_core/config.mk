@@ -1,0 +1,89 @@
+# ============================================================================
+# config.mk  Flow settings of the switch core top
+# ============================================================================
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEVEL_DIR := $(PROJECT_ROOT)/flow/sf_core
+SLICE_DIR := $(PROJECT_ROOT)/build/sf_slice
+
+# ============================================================================
+# Design
+# ============================================================================
+
+export DESIGN_NAME     = sf_core
+export DESIGN_NICKNAME = sf_core
+export PLATFORM        = asap7
+
+export VERILOG_FILES   = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(PROJECT_ROOT)/designs/sf_core.json))
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/sf_core_func.sdc
+
+# The slice views exist once the slice is placed. Synthesis needs none of
+# them, because the slice is a black box there.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(wildcard $(SLICE_DIR)/sf_slice.lef)
+# The slice RTL is read with the top, so the front end must know the slice
+# SRAM as a library cell even though the slice stays a black box.
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(SLICE_DIR)/sf_slice_SS.lib)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(SLICE_DIR)/sf_slice_FF.lib)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(SLICE_DIR)/sf_slice_TT.lib)
+
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/scripts/parasitics.tcl
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES   = sf_slice
+export SYNTH_CANONICALIZE_TCL = $(LEVEL_DIR)/synth_canonicalize.tcl
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT RVT SLVT
+export ADDER_MAP_FILE     =
+export SYNTH_ARGS         = -noabc
+export ABC_AREA           = 0
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Strip of aspect 5:1. From south to north: south band, u_slice3 to u_slice0
+# with channels between them, north band. The west end holds the schedule
+# tables and the plane control. Slice origins are multiples of the M4 and M5
+# pitches, so slice pins sit on the top's tracks. The core is inset as in the
+# slice, so that no rail becomes a pin at the die edge.
+export SF_WEST_END      = 38.88
+export SF_SOUTH_BAND    = 9.12
+export SF_BAND_HEIGHT   = 9.12
+export SF_SLICE_CHANNEL = 4.32
+export DIE_AREA         = 0     0    681.696 136.08
+export CORE_AREA        = 0.432 0.27 681.264 135.81
+
+export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scripts/scan_replace.tcl
+export POST_PDN_TCL        = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 0 0
+export MACRO_ROWS_HALO_X   = 0.54
+export MACRO_ROWS_HALO_Y   = 0.54
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100
+
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
+export SF_SCAN_CHAINS         = 0 1 2 3

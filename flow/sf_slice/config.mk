@@ -1,0 +1,79 @@
+# ============================================================================
+# config.mk  Flow settings of the bit-slice partition
+# ============================================================================
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEVEL_DIR := $(PROJECT_ROOT)/flow/sf_slice
+
+# ============================================================================
+# Design
+# ============================================================================
+
+export DESIGN_NAME     = sf_slice
+export DESIGN_NICKNAME = sf_slice
+export PLATFORM        = asap7
+
+export VERILOG_FILES   = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(PROJECT_ROOT)/designs/sf_slice.json))
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/sf_slice_func.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/scripts/parasitics.tcl
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export SYNTH_HDL_FRONTEND = slang
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT RVT SLVT
+export ADDER_MAP_FILE     =
+export SYNTH_ARGS         = -noabc
+export ABC_AREA           = 0
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Core of 96 rows. One row below it keeps the lowest VSS rail clear of the die
+# edge, where its vias to the straps would be cut off. The die height is a
+# multiple of the M4 pitch, so the west pins stay on the top's M4 tracks. The
+# core stands 0.432 um (9 M5 pitches, 8 sites) in from the west and east
+# edges, so that no rail reaches the die edge and becomes an M1 or M2 pin.
+export SF_CHANNEL_WIDTH = 25.92
+export SF_WEST_MARGIN   = 3.24
+export DIE_AREA         = 0     0    642.384 26.208
+export CORE_AREA        = 0.432 0.27 641.952 26.19
+
+export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scripts/scan_replace.tcl
+export POST_PDN_TCL        = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 0 0
+export MACRO_ROWS_HALO_X   = 0.54
+export MACRO_ROWS_HALO_Y   = 0.54
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M6
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100
+
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
+export SF_SCAN_CHAINS         = 0 1 2 3

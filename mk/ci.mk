@@ -1,0 +1,35 @@
+# ============================================================================
+# ci.mk  Checks run on every landing
+# ============================================================================
+
+CI_OUT := build/ci
+comma := ,
+
+# signoff exits 1 on FAIL and 2 on ERROR; OPEN and PARTIAL exit 0.
+signoff_only = timeout 2400 signoff run signoff/$(1).toml --only $(2) --out $(CI_OUT)/$(3)
+signoff_early = timeout 1200 signoff run signoff/$(1).toml --early $(2) --out $(CI_OUT)/$(3)
+
+.PHONY: ci ci-function ci-flow ci-early
+
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	$(MAKE) --no-print-directory ci-early
+	@echo "CI PASS"
+
+# Function: lock, design files, bench and mutants at both levels, unit benches
+ci-function:
+	$(call signoff_only,sf_core,lock$(comma)design$(comma)bench$(comma)mutants,function_core)
+	$(call signoff_only,sf_slice,lock$(comma)design$(comma)bench$(comma)mutants,function_slice)
+	$(MAKE) --no-print-directory test
+
+# Flow: the slice through global placement, floorplan check, and its bad input
+ci-flow:
+	$(MAKE) --no-print-directory place-slice FLOW_THREADS=6
+	$(MAKE) --no-print-directory check-floorplan FLOW_THREADS=6
+	$(MAKE) --no-print-directory check-floorplan-fails FLOW_THREADS=6
+	$(MAKE) --no-print-directory synth-core FLOW_THREADS=6
+
+# Constraints and taps of each level before routing
+ci-early:
+	$(call signoff_early,sf_slice,build/sf_slice/global_place.odb,early_slice)
+	$(call signoff_early,sf_core,build/sf_core/synth.v,early_core)
