@@ -23,11 +23,13 @@ ci-function:
 	$(MAKE) --no-print-directory test
 
 # Flow: the slice through global placement, floorplan check, and its bad input
+# The flow's steps must run in order, so these sub-makes leave the jobserver
+# of 'make -j2 ci-function ci-flow' with -j1.
 ci-flow:
-	$(MAKE) --no-print-directory place-slice FLOW_THREADS=6
-	$(MAKE) --no-print-directory check-floorplan FLOW_THREADS=6
-	$(MAKE) --no-print-directory check-floorplan-fails FLOW_THREADS=6
-	$(MAKE) --no-print-directory synth-core FLOW_THREADS=6
+	$(MAKE) --no-print-directory -j1 place-slice FLOW_THREADS=6
+	$(MAKE) --no-print-directory -j1 check-floorplan FLOW_THREADS=6
+	$(MAKE) --no-print-directory -j1 check-floorplan-fails FLOW_THREADS=6
+	$(MAKE) --no-print-directory -j1 synth-core FLOW_THREADS=6
 
 # Constraints and taps of each level before routing
 ci-early:

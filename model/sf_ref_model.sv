@@ -193,6 +193,10 @@ module sf_ref_model
   int stat_swaps;
   int stat_first_in_packet;
 
+  // Ties at a stage 4 output between two of its inputs whose sources lie on
+  // both sides of the rotating base (o, lower input, higher input)
+  logic wrap_tie [PORTS][4][4];
+
   // ==========================================================================
   // Reporting
   // ==========================================================================
@@ -313,6 +317,13 @@ module sf_ref_model
     stat_perm            = 0;
     stat_swaps           = 0;
     stat_first_in_packet = 0;
+    for (int o = 0; o < PORTS; o++) begin
+      for (int a = 0; a < 4; a++) begin
+        for (int b = 0; b < 4; b++) begin
+          wrap_tie[o][a][b] = 1'b0;
+        end
+      end
+    end
     for (int h = 0; h < CELLS; h++) begin
       cell_live[h] = 1'b0;
     end
@@ -576,6 +587,19 @@ module sf_ref_model
     return rank_a < rank_b;
   endfunction
 
+  function automatic logic wraps(int a, int b, int s, int o);
+    int base;
+    if (a < 0 || b < 0 || !lock_accepts(o, a) || !lock_accepts(o, b)) begin
+      return 1'b0;
+    end
+    if (t_first(cell_tag[dsp[a]]) != t_first(cell_tag[dsp[b]])
+        || t_prio(cell_tag[dsp[a]]) != t_prio(cell_tag[dsp[b]])) begin
+      return 1'b0;
+    end
+    base = (s + o) & 15;
+    return (a >= base) != (b >= base);
+  endfunction
+
   function automatic logic lock_accepts(int o, int p);
     logic [11:0] tag;
     tag = cell_tag[dsp[p]];
@@ -697,6 +721,17 @@ module sf_ref_model
         grant[o] = best;
         if (best >= 0) begin
           ack[best] = 1'b1;
+        end
+        for (int a = 0; a < 4; a++) begin
+          for (int b = a + 1; b < 4; b++) begin
+            p = stage4_in[j][a];
+            if (p >= 0 && stage4_in[j][b] >= 0
+                && cell_tag[dsp[p]][TAG_DEST_LSB +: 2] == 2'(d)
+                && cell_tag[dsp[stage4_in[j][b]]][TAG_DEST_LSB +: 2] == 2'(d)
+                && wraps(p, stage4_in[j][b], int'(s), o)) begin
+              wrap_tie[o][a][b] = 1'b1;
+            end
+          end
         end
       end
     end

@@ -40,9 +40,9 @@ module sf_core
   // Scan
   input  logic                   scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [19:0]            scan_in,
+  input  logic [20:0]            scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [19:0]            scan_out
+  output logic [20:0]            scan_out
 );
 
   // ---------------------------------------------------------------------------
@@ -208,7 +208,7 @@ module sf_core
     .lock_limit   (lock_limit),
     .lock_expired (lock_expired[0]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[7:4]),
+    .scan_in      (scan_in[8:5]),
     .scan_out     (slice_scan_out[0])
   );
 
@@ -234,7 +234,7 @@ module sf_core
     .lock_limit   (lock_limit),
     .lock_expired (lock_expired[1]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[11:8]),
+    .scan_in      (scan_in[12:9]),
     .scan_out     (slice_scan_out[1])
   );
 
@@ -260,7 +260,7 @@ module sf_core
     .lock_limit   (lock_limit),
     .lock_expired (lock_expired[2]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[15:12]),
+    .scan_in      (scan_in[16:13]),
     .scan_out     (slice_scan_out[2])
   );
 
@@ -286,7 +286,7 @@ module sf_core
     .lock_limit   (lock_limit),
     .lock_expired (lock_expired[3]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[19:16]),
+    .scan_in      (scan_in[20:17]),
     .scan_out     (slice_scan_out[3])
   );
 
@@ -363,8 +363,9 @@ module sf_core
   // Scan outputs
   // ---------------------------------------------------------------------------
 
-  // The top's own chains 0 to 3 are stitched in the flow, so RTL ties them low.
+  // The top's own chains 0 to 4 are stitched in the flow, so RTL ties them low.
+  // Five chains keep each at or below 2,500 of the top's 11,744 flops.
   assign scan_out = {slice_scan_out[3], slice_scan_out[2], slice_scan_out[1],
-                     slice_scan_out[0], 4'b0000};
+                     slice_scan_out[0], 5'b00000};
 
 endmodule

@@ -51,9 +51,32 @@ serializer in all eight cell stores. It reaches the whole band through six
 buffers before the lane mux and the stage 1 select. A copy of the register
 in each SRAM group would remove the band-long wire. This is for the RTL.
 
-3. Not checked
+3. Congestion
+=============
+
+A global route of the repaired slice (``make report-slice``) ended with
+congestion::
+
+    [WARNING GRT-0115] Global routing finished with congestion.
+
+Its report names 2,725 congested cells of the routing grid, all horizontal.
+They lie at the inner SRAM of each end: 1,191 between x = 80 and 120 um
+(SRAM 3 at 105 um) and 1,330 between 520 and 560 um (SRAM 4 at 523 um).
+Typical entries are::
+
+    violation type: Horizontal congestion
+        srcs: ... net:g_store\[5\].u_store.ram_read_data\[47\] ...
+        comment: capacity:6 usage:10 overflow:4
+        bbox = (523.8300, 12.5400) - (524.4000, 13.1100) on Layer -
+
+The placer spreads part of each cell store out of its channel into the logic
+region, so SRAM read data crosses the inner macro, where only M6 carries
+horizontal wires. The channel of 25.92 um holds 1,012 flops and their logic,
+about 70 % before spreading. A wider channel, or a fence that holds each
+group's cell stores in its channel, is the next floorplan step.
+
+4. Not checked
 ==============
 
 Hold was not judged, because the clocks are ideal before the tree. Timing in
-the shift mode was not run. The global route of the placed slice is recorded
-in the run table once it has finished.
+the shift mode was not run.

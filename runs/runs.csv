@@ -2,5 +2,11 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 01a,sram_trial,detailed route,,,,,7,,01_sram_pin_access.rst
 01b,sram_trial,detailed route,,,,,2,,01_sram_pin_access.rst
 01c,sram_trial,detailed route,,,,,0,,01_sram_pin_access.rst
-02,sf_slice,synthesis,,,,,,7254,02_first_synthesis.rst
-03,sf_core,synthesis,,,,,,7988,02_first_synthesis.rst
+02a,sf_slice,synthesis,,,,,,7254,02_first_synthesis.rst
+02b,sf_core,synthesis,,,,,,7988,02_first_synthesis.rst
+03a,sf_slice,floorplan,,,,,,,03_slice_floorplan.rst
+03b,sf_slice,global placement,,,,7.3 % tiles (RUDY),,8186,03_slice_floorplan.rst
+03c,sf_slice,global placement,,,,7.5 % tiles (RUDY),,8186,03_slice_floorplan.rst
+03d,sf_slice,global placement,,,,7.5 % tiles (RUDY),,8186,03_slice_floorplan.rst
+04,sf_slice,timing repair after placement,0.008,0.000,ideal clock,2725 congested gcells,,8279,04_slice_placement.rst
+05,sf_core,global placement,,,,71.8 % tiles (RUDY),,76851,05_top_placement.rst

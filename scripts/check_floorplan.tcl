@@ -42,9 +42,11 @@ proc center_in { inst box } {
 # Targets of each level
 # ============================================================================
 
-# Utilization counts standard cells and macros over the core, with limits
-# around the 48 % start that leave room for port buffers after placement.
-# Band limits apply to the top's north and south bands.
+# Slice utilization counts standard cells and macros over the core, with
+# limits around the 48 % start that leave room for port buffers after
+# placement. At the top the slices would swamp that figure, so it counts
+# standard cells over the core left beside the slices and tables. Band limits
+# apply to the top's north and south bands.
 set limits [dict create \
   sf_slice [dict create utilization {0.44 0.56} layer M6 supply_layer M6 chains 4 \
                         chain_length 2500] \
@@ -78,9 +80,18 @@ foreach inst [$block getInsts] {
 
 set core_area [expr { double([$core dx]) * [$core dy] }]
 set used 0.0
-foreach inst [concat $cells $macros] {
+foreach inst $cells {
   set master [$inst getMaster]
   set used [expr { $used + double([$master getWidth]) * [$master getHeight] }]
+}
+foreach inst $macros {
+  set master [$inst getMaster]
+  set area [expr { double([$master getWidth]) * [$master getHeight] }]
+  if { $level == "sf_slice" } {
+    set used [expr { $used + $area }]
+  } else {
+    set core_area [expr { $core_area - $area }]
+  }
 }
 set utilization [expr { $used / $core_area }]
 lassign [dict get $target utilization] low high

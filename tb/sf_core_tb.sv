@@ -67,8 +67,8 @@ module sf_core_tb;
   logic [31:0]               ahb_hrdata;
   logic                      ahb_hresp;
   logic                      scan_en;
-  logic [19:0]               scan_in;
-  logic [19:0]               scan_out;
+  logic [20:0]               scan_in;
+  logic [20:0]               scan_out;
 
   real     period_ns;
   string   test;
@@ -763,15 +763,22 @@ module sf_core_tb;
     watchdog = 20000;
     bring_up(PATTERN_RANDOM);
 
-    // NOBUF with dispatch off: sixteen cells fill input 3, the next is dropped
-    for (int c = 0; c < QUEUE_DEPTH; c++) begin
-      u_partner.push_cell(3, random_tag(c, c % 4, 1'b1, 1'b1), cycle);
+    // NOBUF with dispatch off: sixteen cells fill every input, the next is dropped
+    start = cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < QUEUE_DEPTH; c++) begin
+        u_partner.push_cell(p, random_tag((c + p) % PORTS, c % 4, 1'b1, 1'b1), start);
+      end
+      u_partner.push_cell(p, random_tag(p, 0, 1'b1, 1'b1), start, SKIP_CREDIT);
     end
-    u_partner.push_cell(3, random_tag(0, 0, 1'b1, 1'b1), cycle, SKIP_CREDIT);
-    while (!u_partner.port_idle(3)) begin
+    while (!u_partner.all_idle()) begin
       tick(1);
     end
     settle_and_check("NOBUF");
+    for (int p = 0; p < PORTS; p++) begin
+      check(u_model.nobuf_count[p] == 1,
+            $sformatf("input %0d dropped %0d cells for NOBUF, expected 1", p, u_model.nobuf_count[p]));
+    end
     check(u_model.err == 13'(1 << E_NOBUF), "NOBUF case raised other errors");
     reg_write(A_ERR, 32'(1 << E_NOBUF));
     settle_and_check("ERR clear with DROPS kept");
@@ -1018,6 +1025,33 @@ module sf_core_tb;
   // Run: reset in mid-traffic
   // ==========================================================================
 
+  // The reset pipeline is four stages deep, so the pin falls four cycles
+  // before the blocks see the reset in slot cycle block_phase.
+  task automatic reset_in_slot(int block_phase);
+    logic busy;
+    full_rate_burst(8, block_phase);
+    tick(16*5);
+    while (u_model.slot_phase() != block_phase - 4) begin
+      tick(1);
+    end
+    busy = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      if (u_model.dsp[p] < 0) begin
+        busy = 1'b0;
+      end
+      u_partner.flush(p);
+    end
+    check(busy, $sformatf("an input had no cell in the slot reset in cycle %0d", block_phase));
+    core_reset(8);
+    tick(2);
+    wait_ports_up();
+    fill_table(256, PATTERN_RANDOM);
+    start_dispatch(1'b1, block_phase % 4);
+    full_rate_burst(4, block_phase + 1);
+    drain(4000);
+    settle_and_check($sformatf("reset in slot cycle %0d", block_phase));
+  endtask
+
   task automatic run_reset();
     logic [31:0] data;
     longint      fall;
@@ -1058,6 +1092,10 @@ module sf_core_tb;
     fill_table(256, PATTERN_RANDOM);
     start_dispatch(1'b1, 3);
     drain(8000);
+
+    // Acknowledges in flight on every input
+    reset_in_slot(12);
+    reset_in_slot(13);
     random_traffic(16'hFFFF, cycle + 16, 30, 50, 16'hFFFF, 4'hF, 30, 4);
     finish_run();
   endtask
@@ -1128,6 +1166,67 @@ module sf_core_tb;
   // Run: two long packets meeting at stage 3
   // ==========================================================================
 
+  // With the rotating table and zero offsets, input 4k+m reaches input m of
+  // every stage 4 element. A batch pairs the four inputs of each stage 4
+  // element on two of its outputs, and batches are two slots apart so that
+  // the losers retry alone.
+  function automatic int tie_dest(int p, int batch);
+    int k;
+    int m;
+    int pairing;
+    int rotation;
+    int shift;
+    int j;
+    logic second;
+    k        = p / 4;
+    m        = p % 4;
+    pairing  = (batch / 4) % 3;
+    rotation = batch % 4;
+    shift    = (batch / 12) % 4;
+    j        = (k + m + shift) % 4;
+    case (pairing)
+      0:       second = (m >= 2);
+      1:       second = (m % 2 == 1);
+      default: second = (m == 1 || m == 2);
+    endcase
+    return 4*j + (second ? (rotation + 2) % 4 : rotation);
+  endfunction
+
+  function automatic int wrap_ties_seen();
+    int count;
+    count = 0;
+    for (int o = 0; o < PORTS; o++) begin
+      for (int a = 0; a < 4; a++) begin
+        for (int b = a + 1; b < 4; b++) begin
+          if (u_model.wrap_tie[o][a][b]) begin
+            count++;
+          end
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic tie_sweep(int rounds);
+    longint start;
+    int     blocked;
+    for (int round = 0; round < rounds && wrap_ties_seen() < PORTS*6; round++) begin
+      blocked = u_model.stat_blocked;
+      start = cycle + 16 + 16*round;
+      for (int batch = 0; batch < 48; batch++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          u_partner.push_cell(p, make_tag(tie_dest(p, batch), batch % 4, 1'b1, 1'b1), start + 32*batch);
+        end
+      end
+      drain(4000);
+      check(u_model.stat_blocked - blocked == 48*PORTS/2,
+            $sformatf("%0d cells blocked in a tie sweep, expected %0d", u_model.stat_blocked - blocked, 48*PORTS/2));
+    end
+    check(wrap_ties_seen() == PORTS*6,
+          $sformatf("%0d of %0d stage 4 output and input pairs met in a tie across the rotating base",
+                    wrap_ties_seen(), PORTS*6));
+  endtask
+
   task automatic run_starvation();
     longint start;
     longint first_dispatch;
@@ -1150,7 +1249,121 @@ module sf_core_tb;
             $sformatf("cell %0d of input %0d not delivered within 60 slots", id, u_partner.sent_port[id]));
     end
     check(!u_model.err[E_TIMEOUT], "a lock timed out");
+
+    // Ties at every stage 4 output
+    tie_sweep(3);
     finish_run();
+  endtask
+
+  // ==========================================================================
+  // Lock cases on every input and output
+  // ==========================================================================
+
+  // Input p sends to output (5p + shift) mod 16, so each output is used once.
+  function automatic int port_dest(int p, int shift);
+    return (5*p + shift) % PORTS;
+  endfunction
+
+  task automatic wait_packets_open(int shift, longint limit);
+    logic settled;
+    do begin
+      tick(1);
+      settled = u_partner.all_idle();
+      for (int p = 0; p < PORTS; p++) begin
+        if (u_model.held[p] != 0) begin
+          settled = 1'b0;
+        end
+      end
+    end while (!settled && cycle < limit);
+    for (int p = 0; p < PORTS; p++) begin
+      check(u_model.prog[p] && u_model.prog_dest[p] == 4'(port_dest(p, shift)),
+            $sformatf("packet of input %0d to output %0d not in progress", p, port_dest(p, shift)));
+    end
+  endtask
+
+  // Each input's continuation becomes eligible in the decision that aborts
+  // its packet, so it is discarded from the head while the last cell is
+  // still on the link.
+  task automatic timeout_every_port(int limit, int shift);
+    int     aborts;
+    int     discards;
+    int     found;
+    longint abort_at;
+    aborts   = u_model.stat_aborts;
+    discards = u_model.stat_discards;
+    for (int p = 0; p < PORTS; p++) begin
+      u_partner.push_cell(p, random_tag(port_dest(p, shift), p % 4, 1'b1, 1'b0), cycle + 8);
+      u_partner.push_cell(p, random_tag(port_dest(p, shift), p % 4, 1'b0, 1'b0), cycle + 8);
+    end
+    wait_packets_open(shift, cycle + 2000);
+
+    for (int p = 0; p < PORTS; p++) begin
+      abort_at = u_model.prog_confirm[p] + 16*limit;
+      u_partner.push_cell(p, random_tag(port_dest(p, shift), p % 4, 1'b0, 1'b0), abort_at - 27);
+      u_partner.push_cell(p, random_tag(port_dest(p, shift), p % 4, 1'b0, 1'b1), abort_at - 27);
+      u_partner.push_cell(p, random_tag(port_dest(p, shift), p % 4, 1'b1, 1'b1), abort_at + 5);
+    end
+    drain(4000);
+    settle_and_check("timeout on every input");
+    check(u_model.stat_aborts - aborts == PORTS,
+          $sformatf("%0d packets aborted, expected %0d", u_model.stat_aborts - aborts, PORTS));
+    check(u_model.stat_discards - discards == PORTS,
+          $sformatf("%0d continuations discarded, expected %0d", u_model.stat_discards - discards, PORTS));
+    found = 0;
+    for (int id = u_partner.next_id - 1; id > 0 && found < PORTS; id--) begin
+      if (u_partner.sent_tag[id][TAG_FIRST] && u_partner.sent_tag[id][TAG_LAST]) begin
+        found++;
+        check(delivered.exists(id),
+              $sformatf("first cell of input %0d after the timeout was not delivered", u_partner.sent_port[id]));
+      end
+    end
+    clear_errors();
+  endtask
+
+  // One packet at a time on every output, at full link rate, or with one
+  // empty interval after the first cell when gap is set.
+  task automatic short_limit_packets(int limit, logic gap);
+    longint start;
+    int     p;
+    int     dest;
+    reg_write(A_LOCK, 32'(limit));
+    start = cycle + 16;
+    for (int k = 0; k < PORTS; k++) begin
+      p    = (3*k + limit) % PORTS;
+      dest = port_dest(k, limit);
+      u_partner.push_cell(p, random_tag(dest, k % 4, 1'b1, 1'b0), start + 64*k);
+      u_partner.push_cell(p, random_tag(dest, k % 4, 1'b0, 1'b0), start + 64*k + (gap ? 32 : 16));
+      u_partner.push_cell(p, random_tag(dest, k % 4, 1'b0, 1'b1), start + 64*k + (gap ? 48 : 32));
+    end
+    drain(4000);
+    settle_and_check($sformatf("packets with lock limit %0d", limit));
+    check(!u_model.err[E_TIMEOUT], $sformatf("a packet timed out with lock limit %0d", limit));
+  endtask
+
+  // A limit above 127 needs the top bit of every slice timer.
+  task automatic long_limit_timeout(int limit, int shift);
+    int     aborts;
+    longint stop;
+    reg_write(A_LOCK, 32'(limit));
+    aborts = u_model.stat_aborts;
+    for (int p = 0; p < PORTS; p++) begin
+      u_partner.push_cell(p, random_tag(port_dest(p, shift), p % 4, 1'b1, 1'b0), cycle + 8);
+    end
+    wait_packets_open(shift, cycle + 2000);
+    stop = cycle + 16*(limit + 24);
+    while (u_model.stat_aborts - aborts < PORTS && cycle < stop) begin
+      tick(1);
+    end
+    check(u_model.stat_aborts - aborts == PORTS,
+          $sformatf("%0d packets aborted with lock limit %0d", u_model.stat_aborts - aborts, limit));
+    tick(8);
+    for (int p = 0; p < PORTS; p++) begin
+      u_partner.push_cell(p, random_tag(port_dest(p, shift), p % 4, 1'b1, 1'b1), cycle);
+    end
+    drain(4000);
+    settle_and_check($sformatf("timeout with lock limit %0d", limit));
+    check(u_model.err[E_TIMEOUT], "the long lock limit never expired");
+    clear_errors();
   endtask
 
   // ==========================================================================
@@ -1161,7 +1374,7 @@ module sf_core_tb;
     longint abort_at;
     int     limit;
     limit = 8;
-    watchdog = 16000;
+    watchdog = 20000;
     bring_up(PATTERN_RANDOM);
     reg_write(A_LOCK, 32'(limit));
     start_dispatch(1'b1, 3);
@@ -1216,6 +1429,17 @@ module sf_core_tb;
     settle_and_check("continuation at the head at the timeout");
     check(u_model.stat_discards == 2, $sformatf("%0d queued continuations discarded, expected 2", u_model.stat_discards));
     check(delivered.exists(u_partner.next_id - 1), "first cell after the second timeout was not delivered");
+    clear_errors();
+
+    // The same on every input and output
+    timeout_every_port(limit, 3);
+
+    // Lock limits of one and two slots
+    short_limit_packets(1, 1'b0);
+    short_limit_packets(2, 1'b1);
+
+    // Lock limit above 127 slots
+    long_limit_timeout(200, 6);
     finish_run();
   endtask
 
