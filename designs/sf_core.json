@@ -7,6 +7,7 @@
     "rtl/sf_spread_se.sv",
     "rtl/sf_route_se.sv",
     "rtl/sf_network.sv",
+    "rtl/sf_slot_timer.sv",
     "rtl/sf_cell_store.sv",
     "rtl/sf_slice.sv",
     "rtl/sf_sram_256x64.sv",

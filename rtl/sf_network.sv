@@ -14,13 +14,13 @@ module sf_network
   input  logic [7:0][7:0]               sched,
   input  logic [3:0][3:0]               slot_index,
 
-  // Slot timing
-  input  logic                          select_load_spread,
-  input  logic                          select_load_route,
-  input  logic                          select_load_output,
-  input  logic                          beat_run,
-  input  logic                          beat_first,
-  input  logic                          lock_update,
+  // Slot timing, one copy per switch element number
+  input  logic [3:0]                    select_load_spread,
+  input  logic [3:0]                    select_load_route,
+  input  logic [3:0]                    select_load_output,
+  input  logic [3:0]                    beat_run,
+  input  logic [3:0]                    beat_first,
+  input  logic [3:0]                    lock_update,
   input  logic [7:0]                    lock_limit,
   input  logic [PORTS-1:0]              ack_ok,
 
@@ -111,7 +111,7 @@ module sf_network
       .out_payload (s1_payload[k]),
       .ack_in      (l12_ack[k]),
       .ack_out     (s1_ack_out[k]),
-      .select_load (select_load_spread),
+      .select_load (select_load_spread[k]),
       .data_in     (beat_data[4*k +: 4]),
       .data_out    (s1_data[k])
     );
@@ -171,7 +171,7 @@ module sf_network
       .out_payload (s2_payload[m]),
       .ack_in      (s3_ack_out[m]),
       .ack_out     (s2_ack_out[m]),
-      .select_load (select_load_route),
+      .select_load (select_load_route[m]),
       .data_in     (l12_data[m]),
       .data_out    (s2_data[m])
     );
@@ -224,7 +224,7 @@ module sf_network
       .out_last      (s3_last[m]),
       .out_soc       (),
       .out_src       (s3_src[m]),
-      .select_load   (select_load_route),
+      .select_load   (select_load_route[m]),
       .data_in       (s2_data[m]),
       .data_out      (s3_data[m]),
       .lock_update   (1'b0),
@@ -297,14 +297,14 @@ module sf_network
       .out_last      (),
       .out_soc       (out_soc[4*j +: 4]),
       .out_src       (out_src[4*j +: 4]),
-      .select_load   (select_load_output),
+      .select_load   (select_load_output[j]),
       .data_in       (l34_data[j]),
       .data_out      (out_data[4*j +: 4]),
-      .lock_update   (lock_update),
+      .lock_update   (lock_update[j]),
       .lock_limit    (lock_limit),
       .ack_ok        (ack_ok),
-      .beat_run      (beat_run),
-      .beat_first    (beat_first),
+      .beat_run      (beat_run[j]),
+      .beat_first    (beat_first[j]),
       .lock_expired  (s4_expired[j])
     );
     // verilator lint_on PINCONNECTEMPTY

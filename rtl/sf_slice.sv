@@ -122,87 +122,41 @@ module sf_slice
   end
 
   // --------------------------------------------------------------------------
-  // Slot timing
+  // Slot timing, one copy per quarter
   // --------------------------------------------------------------------------
 
-  // Cycle c of the slot holds count c-1, held at 31 once the slot has passed
-  logic [4:0] slot_count;
-  logic       select_load_spread;
-  logic       select_load_route;
-  logic       select_load_output;
-  logic       serial_load;
-  logic [1:0] beat_lane;
-  logic       beat_run;
-  logic       beat_first;
-  logic [3:0] beat_number;
-  logic       lock_update;
+  // Quarter q serves SRAMs 2q and 2q+1 and the switch elements numbered q, so
+  // no strobe register has to drive the whole band. slot_start reaches every
+  // copy without a pipeline station, because an SRAM read can fall in cycle 1.
+  logic [3:0]      read_window;
+  logic [3:0][1:0] read_word;
+  logic [3:0]      serial_load;
+  logic [3:0][1:0] beat_lane;
+  logic [3:0]      select_load_spread;
+  logic [3:0]      select_load_route;
+  logic [3:0]      select_load_output;
+  logic [3:0]      lock_update;
+  logic [3:0]      beat_run;
+  logic [3:0]      beat_first;
 
-  // Set when a slot follows the previous one directly, whose word 3 then moves to the serializer at count 0
-  logic back_to_back;
+  for (genvar q = 0; q < 4; q++) begin : g_timer
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      back_to_back <= 1'b0;
-    end else if (slot_start) begin
-      back_to_back <= slot_count == 5'd15;
-    end
-  end
+    sf_slot_timer u_timer (
+      .clk                (clk),
+      .rst_n              (reset_n),
+      .slot_start         (slot_start),
+      .read_window        (read_window[q]),
+      .read_word          (read_word[q]),
+      .serial_load        (serial_load[q]),
+      .beat_lane          (beat_lane[q]),
+      .select_load_spread (select_load_spread[q]),
+      .select_load_route  (select_load_route[q]),
+      .select_load_output (select_load_output[q]),
+      .lock_update        (lock_update[q]),
+      .beat_run           (beat_run[q]),
+      .beat_first         (beat_first[q])
+    );
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      slot_count <= 5'd31;
-    end else if (slot_start) begin
-      slot_count <= '0;
-    end else if (slot_count != 5'd31) begin
-      slot_count <= slot_count + 5'd1;
-    end
-  end
-
-  // Strobes are registered one cycle ahead of the edge that uses them
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      select_load_spread <= 1'b0;
-      select_load_route <= 1'b0;
-      select_load_output <= 1'b0;
-      serial_load <= 1'b0;
-      lock_update <= 1'b0;
-      beat_first <= 1'b0;
-    end else begin
-      select_load_spread <= slot_count == 5'd4;
-      select_load_route <= slot_count == 5'd6;
-      select_load_output <= slot_count == 5'd8;
-      serial_load <= ((slot_count[1:0] == 2'd0) & (slot_count <= 5'd16) & (slot_count != 5'd0)) | ((slot_count == 5'd0) & back_to_back);
-      lock_update <= slot_count == 5'd13;
-      beat_first <= slot_count == 5'd9;
-    end
-  end
-
-  // Beat window of the outputs, which runs into the next slot
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      beat_run <= 1'b0;
-    end else if (slot_count == 5'd9) begin
-      beat_run <= 1'b1;
-    end else if (beat_number == 4'(BEATS - 1)) begin
-      beat_run <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (slot_count == 5'd9) begin
-      beat_number <= '0;
-    end else if (beat_run) begin
-      beat_number <= beat_number + 4'd1;
-    end
-  end
-
-  // Lane counter runs on into the next slot, which may start at any later cycle
-  always_ff @(posedge clk) begin
-    if (slot_count == 5'd5) begin
-      beat_lane <= '0;
-    end else begin
-      beat_lane <= beat_lane + 2'd1;
-    end
   end
 
   // --------------------------------------------------------------------------
@@ -223,10 +177,10 @@ module sf_slice
       .wr_data     (wr_data_q[2*j +: 2]),
       .dsp_valid   (dsp_valid_q[2*j +: 2]),
       .dsp_buf     (dsp_buf_q[2*j +: 2]),
-      .read_window (~slot_count[4]),
-      .read_word   (slot_count[3:2]),
-      .serial_load (serial_load),
-      .beat_lane   (beat_lane),
+      .read_window (read_window[j / 2]),
+      .read_word   (read_word[j / 2]),
+      .serial_load (serial_load[j / 2]),
+      .beat_lane   (beat_lane[j / 2]),
       .beat_data   (beat_data[2*j +: 2])
     );
 
