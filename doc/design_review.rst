@@ -12,14 +12,16 @@ Bochum-SF Design Review Table
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and once more after that. Every finding below was
 shown with a failing case and is fixed in the specification. Findings R1 to
-R16 come from the first review and S1 to S5 from the second. A status of "planned" means
-that the covering test or run is not yet recorded in ``runs/``.
+R16 come from the first review and S1 to S5 from the second. A status of
+"passes" means that the covering run, bench or check exists and passes on the
+current RTL or placed database. A status of "planned" means that it has not
+run yet.
 
 The findings are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 16 6
+   :widths: 5 30 8 26 23 8
 
    * - ID
      - Failing case
@@ -31,62 +33,62 @@ The findings are listed below.
      - One slice loses a first cell to output 7 that the other three grant and lock. The cell is retried and refused by turns, and output 7 is lost to every input.
      - serious
      - The top returns the compared acknowledge (``ack_ok``). Slices change locks and timers only for confirmed grants, and arbitration holds no state.
-     - ``sf_pipeline.m``, ``tests/sf_slice_r1_tb.sv``
-     - planned
+     - ``tests/sf_slice_r1_tb.sv``, which withholds ``ack_ok`` for a first cell to output 7 and then sends a first cell of another input there. The pipeline model is being written.
+     - passes
    * - R2
      - Three slices send input 2 to output 9 and one sends input 7. All raise valid and the egress beat mixes two cells.
      - serious
      - The slice returns the source on ``out_src``. The merge needs equal valid, first beat and source, else flags EGR_MISMATCH.
-     - ``tests/sf_egress_merge_tb.sv``
-     - planned
+     - ``tests/sf_egress_merge_tb.sv``, with this case and single-field faults in random cells
+     - passes
    * - R3
      - With a rotating stage 2 table, a round robin over SE ports always lands on the port that the same input holds next slot. Input 4 never passes.
      - serious
      - Ties are broken by a rotating order of source inputs taken from the slot index.
-     - ``test=starvation``
-     - planned
+     - ``test=starvation``, inputs 0 and 4 with 20-cell packets, and ties at every stage 4 output
+     - passes
    * - R4
      - At rotation phase 2 or 3, word 3 of slot N is read after the dispatch register has moved to slot N+1. Beats 12 to 15 come from the wrong cell.
      - serious
      - The dispatch register loads at the slot boundary, and slices capture ``dsp_*`` with ``slot_start``.
-     - ``test=sos_phase``
-     - planned
+     - ``test=sos_phase``, back-to-back slots at all four rotation phases, every egress beat compared with the model
+     - passes
    * - R5
      - A 21.6 um SRAM in R0 leaves 1.4 um of rows in a 23 um band, and a cut through it carries about 350 nets on about 370 tracks.
      - serious
-     - First fixed by turned macros, which S1 ruled out. Now fixed by the SRAM groups at the slice ends of S1.
-     - ``scripts/check_floorplan``, first slice placement run
-     - planned
+     - First fixed by turned macros, which S1 ruled out. Now fixed by the SRAM groups at the slice ends of S1 and a slice of 26.2 um.
+     - Floorplan check, runs 01, 03 and 04. Run 04 still finds 2,725 congested routing cells over the inner SRAMs, where cell stores spread out of their channels. The fenced channels that follow have not run yet.
+     - passes, congestion open
    * - R6
      - A partner holds 6 credits when the core alone is reset. The core returns 16 more and the partner overruns the buffers.
      - serious
      - ``ing_ready`` is low from reset until the initial credits are out, and the partner clears its count while it is low.
-     - ``test=reset``, ``test=credits``
-     - planned
+     - ``test=reset`` (reset in mid-traffic), ``test=credits``. The partner fails when it holds more than 16 credits.
+     - passes
    * - R7
      - An AHB write in the first cycle after reset meets registers still in the reset pipeline and has no effect.
      - serious
      - The slave is reset from the first stage and holds the transfer with wait states until the pipeline has left reset.
-     - ``test=reset``
-     - planned
+     - ``test=reset``, a LOCK write with its address phase in the first cycle ``rst_n`` is high, read back
+     - passes
    * - R8
      - With every AHB input registered first, ``ahb_hreadyout`` cannot depend on the transfer. A read completes early or an IDLE gets a wait state.
      - serious
      - Two or three levels of decode are allowed before the AHB registers.
-     - ``test=ahb``, ``signoff`` timing of ``ahb_`` inputs
-     - planned
+     - ``test=ahb``, with the bus master failing a wait state outside a transfer. Timing of the ``ahb_`` inputs is planned.
+     - passes (bench), timing planned
    * - R9
      - The slot counter runs free from reset, every later ``sos`` is off its boundary and is ignored, and dispatch never starts.
      - serious
      - The first ``sos`` after enable aligns the counter. The boundary check applies only after that.
-     - ``test=sos_phase``
-     - planned
+     - ``test=sos_phase``, alignment at four phases and a late ``sos`` five cycles off the boundary that must set SOS
+     - passes
    * - R10
      - A lock times out while a continuation is received. The cell is refused at the unlocked output for good, or joins another input's packet.
      - serious
      - The lock checks its owner. The timeout closes the ingress packet and discards continuations at the head until a first cell.
-     - ``sf_messages.m``, ``test=timeout``
-     - planned
+     - ``test=timeout``, with continuations queued, in flight and late. The message model is being written.
+     - passes
    * - R11
      - The top mesh fed at a 50 um pitch drops 2.3 to 3.0 % against a 2.0 % share, while a slice drops about 0.2 %.
      - serious
@@ -97,25 +99,25 @@ The findings are listed below.
      - A continuation with a wrong destination joins another packet at its output.
      - minor
      - Continuations use the destination stored from their first cell, and a mismatching one is dropped (DEST).
-     - ``test=packets``, ``test=errors``
-     - planned
+     - ``test=packets`` (input 4), ``test=errors`` (input 10)
+     - passes
    * - R13
      - One flipped acknowledge makes a delivered continuation appear twice at the egress.
      - minor
      - None beyond R1 and R2. It is a flagged hardware fault, and the specification states that a duplicate can follow.
-     - specification, section 9
-     - written
+     - Specification, section 9. No test injects the fault.
+     - no test
    * - R14
      - The north band was 54 % full before taps and tree, and the south band nearly empty.
      - minor
      - Per-input logic is split between the bands, each at most about 50 % before taps, and sized again at depth 32.
-     - ``scripts/check_floorplan`` (utilization per band)
-     - planned
+     - Floorplan check of the top, run 05: north band 41.9 %, south band 29.8 % after global placement
+     - passes
    * - R15
      - Top chains of at most 2,000 flops cannot hold the top's about 8,000 flops in the planned chain count.
      - minor
-     - At most 2,500 flops per chain, and the chain count follows the flop count.
-     - scan shift simulation, first full pass
+     - At most 2,500 flops per chain, and the chain count follows the flop count. The top has five chains for its 11,744 flops, after four chains of 2,936 failed the floorplan check in run 05.
+     - Scan shift simulation through every chain, and the floorplan check of the top, not run since
      - planned
    * - R16
      - The change of ``scan_en`` between shift and capture was never timed.
@@ -127,38 +129,42 @@ The findings are listed below.
      - Turned SRAMs cannot be built, because the fins of a finFET process run one way. The abstracts have no transistors, so placement, DRC and LVS would all pass.
      - serious
      - Only R0, R180, MX and MY. The SRAMs stand in pairs in four groups at the slice ends.
-     - ``scripts/check_floorplan`` (orientation), first slice placement run
-     - planned
+     - Floorplan check (macro orientation) at both levels, run 01 (a macro in MY routed without violations), runs 03 and 04
+     - passes
    * - S2
      - Legal interleaved packets on one input fill the input's buffers, and the open packet is aborted.
      - serious
      - The cells of a packet follow one another on the link across all priorities. A first cell while a packet is open is dropped (FIRST_OPEN).
-     - ``test=packets``, ``test=credits``, ``sf_messages.m``
-     - planned
+     - ``test=packets`` (input 5), ``test=errors`` (input 11). The message model is being written.
+     - passes
    * - S3
      - Initial credits arrive while the partner is still clearing its count, which then disagrees with the buffers.
      - serious
      - ``ing_ready`` rises first and the initial credits follow in later cycles. The partner clears while ready is low.
-     - ``test=credits``, ``test=reset``
-     - planned
+     - ``test=credits``, ``test=reset``. The model fails a credit in the cycle ``ing_ready`` rises or while it is low.
+     - passes
    * - S4
      - Cells dropped at the ingress never return their credits, and the link stops after enough drops.
      - serious
      - Every dropped cell returns one credit, except one that found no free buffer.
-     - ``test=errors``, ``test=credits`` (long aborted packet)
-     - planned
+     - ``test=errors``, ``test=credits`` (twenty continuations dropped after an abort). Every run ends with each partner holding 16 credits less its NOBUF drops.
+     - passes
    * - S5
      - Lock timers run while dispatch is disabled, and a pause longer than ``lock_limit`` aborts every open packet.
      - serious
      - ``slot_start`` is withheld while dispatch is off, and the top's mirror timers advance on the same pulse.
-     - ``test=sos_phase`` (pause longer than ``lock_limit``), ``sf_messages.m``
-     - planned
+     - ``test=sos_phase``, 14 slots off with a lock limit of 8 inside a packet. The message model is being written.
+     - passes
 
 2 Covering Tests and Runs
 =========================
 
 Runs named ``test=<name>`` belong to the top-level testbench
-``tb/sf_core_tb.sv``. The two benches under ``tests/`` run with ``make test``
-and the Murphi models in ``model/murphi/`` with ``make model``. The floorplan
-check runs in CI, and the scan shift simulation through every chain is planned
-for the first full pass.
+``tb/sf_core_tb.sv`` and run under ``signoff run`` with the checks lock,
+design and bench, which pass at both levels. The two benches under ``tests/``
+run with ``make test`` and pass, and each fails as intended with its
+``+fault`` option. The floorplan check runs in CI with ``make check-floorplan``
+and ``make check-floorplan-fails``, and passes on the placed slice. The Murphi
+models are being written. The scan shift simulation through every chain and
+the timing and IR-drop checks of ``signoff`` have not run, because the flow
+stops after placement.

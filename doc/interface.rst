@@ -53,9 +53,9 @@ Port               Dir  Width  Edge   Budget  Meaning
 ``ahb_hresp``      out  1      west   550 ps  0 OKAY, 1 ERROR
 ``scan_en``        in   1      west   550 ps  scan shift enable, held at 0 in
                                               ``func``
-``scan_in``        in   20     west   550 ps  chain inputs, top chains on 0-3,
-                                              slice k on 4+4k to 7+4k
-``scan_out``       out  20     west   550 ps  chain outputs, low until the
+``scan_in``        in   21     west   550 ps  chain inputs, top chains on 0-4,
+                                              slice k on 5+4k to 8+4k
+``scan_out``       out  21     west   550 ps  chain outputs, low until the
                                               chains are stitched
 =================  ===  =====  =====  ======  =================================
 
@@ -75,8 +75,8 @@ beat has ``ing_soc`` high and carries the tag on ``ing_tag``, whose fields are
 given in the specification, section 2.1. ``ing_tag`` is ignored on the other
 beats. Beat b of a cell leaves the egress as beat b.
 
-While ``ing_ready[p]`` is low, every beat on port p is ignored without an
-error.
+A beat at the pins in a cycle in which ``ing_ready[p]`` is low is ignored
+without an error.
 
 2.2 Checks and Drops
 --------------------
@@ -91,8 +91,8 @@ accepted continuation with last set closes it. One-cell packets do not change
 the state.
 
 A cell that breaks a rule is dropped, as listed below. The checks are made in
-the order of the table. NOBUF comes first because a cell without a buffer must
-not return a credit.
+the order of the table, and only the first that fails counts. NOBUF comes
+first because a cell without a buffer must not return a credit.
 
 ============  ==================================================  ==========
 Error         Condition                                           Credit
@@ -109,9 +109,11 @@ TRUNC         ``ing_valid`` low, or a new ``ing_soc``, before     one
 
 A dropped cell is not queued, sets one ERR bit and counts once in DROPS. A
 cell that was dropped at its first beat and is then truncated keeps its first
-error. A new ``ing_soc`` that truncates a cell starts a new cell. A dropped
-first cell does not open a packet, so its continuations are dropped as
-ORPHAN.
+error, does not set TRUNC and counts once. A new ``ing_soc`` that truncates a
+cell starts a new cell. The new cell cannot take the buffer of the cell it
+truncates in that cycle, so it is dropped as NOBUF if no other buffer is
+free. A dropped first cell does not open a packet, so its continuations are
+dropped as ORPHAN.
 
 A beat with ``ing_valid`` high and ``ing_soc`` low outside a cell is a stray
 beat. It is ignored and sets STRAY, and it is not counted in DROPS.
@@ -122,19 +124,29 @@ beat. It is ignored and sets STRAY, and it is not counted in DROPS.
 The partner may send a cell only while it holds a credit, and every cell uses
 one. The core returns a credit as a one-cycle pulse on ``ing_credit[p]`` for
 every buffer it frees. Pulses never exceed one per cycle per port, and
-pending credits wait in a counter without loss. The bounds below apply.
+pending credits wait in a counter without loss. The pulse of each kind of
+freed buffer is listed below. Cycles of a slot are counted from its cycle 0
+(specification, section 5.1).
 
-=========================================  ===================================
-Buffer freed by                            Credit pulse at the pins
-=========================================  ===================================
-delivered cell, freed after its last SRAM  at most 8 cycles after cycle 16 of
-read                                       its slot
-cell dropped at the ingress                at most 24 cycles after its last
-                                           beat
-continuation discarded after a lock        at most 24 cycles after the
-timeout                                    decision that discards it
-cell dropped as NOBUF                      no credit
-=========================================  ===================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Buffer freed by
+     - Credit pulse at the pins
+   * - delivered cell, freed at the end of cycle 16 of its slot
+     - in cycle 18 of its slot, one cycle later for each credit of the port
+       already waiting, and always within cycles 17 to 24
+   * - cell dropped at its first beat (FIRST_OPEN, ORPHAN, DEST)
+     - after its first beat, possibly before its last beat, and at most
+       24 cycles after its last beat
+   * - cell dropped at its last beat (ORPHAN) or truncated (TRUNC)
+     - at most 24 cycles after its last beat, or after the cycle that
+       truncates it
+   * - continuation discarded after a lock timeout
+     - at most 24 cycles after the decision that discards it
+   * - cell dropped as NOBUF
+     - none
 
 After reset, port p raises ``ing_ready[p]`` in some cycle R, at most 32
 cycles after the first cycle in which ``rst_n`` is high at the pin. It then
@@ -180,32 +192,45 @@ without an error.
 
 ``rst_n`` is sampled by a register at the west edge and must be held low for
 at least 4 cycles. A reset of the core stops all traffic. Let cycle f be the
-first with ``rst_n`` low at the pin. By cycle f+4 at the latest the ports are
-in the state listed below, and they stay there until reset ends.
+first with ``rst_n`` low at the pin. The ports then behave as listed below
+until reset ends.
 
 ====================  =========================================================
 Port                  State in reset
 ====================  =========================================================
-``ing_ready``         low, every ingress beat ignored
-``ing_credit``        low, pending credits lost
-``egr_valid``         low, an egress cell in progress cut short
+``ing_ready``         low from cycle f+4 at the latest, every ingress beat
+                      ignored
+``ing_credit``        a pulse is still possible in cycle f+4, low from cycle
+                      f+5, pending credits lost
+``egr_valid``         low from cycle f+4 at the latest, an egress cell in
+                      progress cut short
 ``irq``               low
-``ahb_hreadyout``     high, with ``ahb_hresp`` OKAY and ``ahb_hrdata`` zero
+``ahb_hreadyout``     high, except for the wait states of a transfer below
 ====================  =========================================================
 
 Cells being received, queued cells, cells in the network and pending credits
 are lost. The link partners are not reset and learn of the reset through
-``ing_ready``, which returns as section 2.3 gives. A transfer on the AHB-Lite
-port while the slave is in reset is not taken, so a write has no effect and a
-read returns zero.
+``ing_ready``, which returns as section 2.3 gives.
 
-Let cycle r be the first with ``rst_n`` high at the pin. The AHB slave leaves
-reset in cycle r+1, and the rest of the core in cycle r+4. A transfer whose
-address phase is in cycle r+1 or later is taken, while one with its address
-phase in cycle r or before is not. A data phase that would end before cycle
-r+4 is held with ``ahb_hreadyout`` low until cycle r+4 at least, and then
-completes normally. All registers read their reset values, table 0 is live
-and the table contents are undefined.
+Let cycle r be the first with ``rst_n`` high at the pin. The AHB slave is in
+reset in cycles f+1 to r and the rest of the core in cycles f+4 to r+3. The
+AHB-Lite port takes no transfer while the registers behind it are in reset,
+with the outcomes listed below by the cycle of the address phase.
+
+==========================  ===================================================
+Address phase               Outcome
+==========================  ===================================================
+cycle f                     completes with OKAY, a write has no effect and a
+                            read returns undefined data
+cycles f+1 to r-1           completes with OKAY after one wait state, a write
+                            has no effect and a read returns undefined data
+cycles r to r+2             held with ``ahb_hreadyout`` low, then completes as
+                            if its address phase had been in cycle r+3
+cycle r+3 or later          normal
+==========================  ===================================================
+
+After reset all registers read their reset values, table 0 is live and the
+table contents are undefined.
 
 6 AHB-Lite Slave
 ================
@@ -215,14 +240,24 @@ and the table contents are undefined.
 
 The slave has a 32-bit data bus and runs on ``clk``. A transfer is taken when
 ``ahb_hsel`` and ``ahb_hready`` are high and ``ahb_htrans`` is NONSEQ or SEQ.
-IDLE and BUSY get OKAY with no wait state. Only 32-bit accesses are allowed.
-A transfer with ``ahb_hsize`` other than 2, or to an address not listed in
-section 6.2, gets a two-cycle ERROR response and sets the error AHB.
+Only 32-bit accesses are allowed. A transfer with ``ahb_hsize`` other than 2,
+or to an address not listed in section 6.2, gets the two-cycle ERROR response
+and sets the error AHB. Register writes take effect at the end of the data
+phase. Writes to STATUS and LOOP are ignored with OKAY. Bits not listed in
+section 6.3 read 0 and ignore writes.
 
-Register writes take effect at the end of the data phase. Writes to STATUS and
-LOOP are ignored with OKAY. Bits not listed in section 6.3 read 0 and ignore
-writes. Table reads take wait states. Every transfer completes within 8 wait
-states, except one held after reset (section 5).
+The wait states of each kind of transfer are listed below.
+
+==================================================  ===========
+Transfer                                            Wait states
+==================================================  ===========
+IDLE or BUSY                                        0
+register or table write                             0
+register read                                       1
+table read                                          2
+table read directly after a high-word write         3
+invalid access (ERROR response)                     1
+==================================================  ===========
 
 6.2 Register Map
 ----------------
@@ -234,7 +269,7 @@ Address        Name      Access  Function
 =============  ========  ======  ==============================================
 0x000          CTRL      RW      dispatch enable, table swap request
 0x004          LOCK      RW      lock timeout in slots
-0x008          STATUS    RO      alignment, swap state, live table, slot index
+0x008          STATUS    RO      alignment, swap state, live table, slot count
 0x00C          ERR       W1C     sticky error bits
 0x010          IRQ_EN    RW      interrupt mask of ERR
 0x014          LOOP      RO      measured loop in cycles
@@ -262,16 +297,18 @@ STATUS    [0]      aligned      0      1 while the slot counter is aligned and
                                        slots are started
 STATUS    [1]      swap         0      swap pending, as CTRL[8]
 STATUS    [2]      live         0      number of the live table
-STATUS    [15:8]   slot         0      index of the latest started slot
+STATUS    [15:8]   slots        0      slots started since reset, modulo 256,
+                                       counting the running slot (its index
+                                       plus 1)
 ERR       [12:0]   errors       0      sticky error bits, listed below,
                                        write 1 to clear
 IRQ_EN    [12:0]   mask         0      ``irq`` is the registered OR of
                                        ERR and IRQ_EN
-LOOP      [4:0]    loop         0      cycles from cycle 0 of a slot to the
-                                       edge that registers the next slot's
-                                       decision, 14 with the specified cycle
-                                       table, at most 16
-DROPS     [15:0]   drops        0      dropped and discarded cells of all
+LOOP      [4:0]    loop         0      cycles from cycle 0 of a slot through
+                                       the cycle in which input 0 loads the
+                                       next slot's decision, 14 with the
+                                       specified cycle table, at most 16
+DROPS     [15:0]   drops        0      cells dropped at the ingress of all
                                        inputs, saturating at 0xFFFF, not
                                        cleared by ERR
 ========  =======  ===========  =====  ========================================
@@ -301,9 +338,9 @@ Bit  Name          Set by
 12   AHB           ERROR response to a transfer
 ===  ============  ============================================================
 
-DROPS counts every cell dropped at the ingress and every continuation
-discarded at a queue head after a timeout. Drops of several inputs in one
-cycle all count.
+DROPS counts the cells dropped as NOBUF, TRUNC, ORPHAN, DEST and FIRST_OPEN.
+It counts neither stray beats nor continuations discarded at a queue head
+after a timeout. Drops of several inputs in one cycle all count.
 
 The shadow table is reached through TABLE. Entry e occupies 0x800+8e for bits
 [31:0] and 0x804+8e for bits [63:32]. A write of the low word is held in a
@@ -315,72 +352,90 @@ a held low word.
 =====================
 
 The outcome wherever two requests meet on one resource or address is listed
-below. Where the order is free, either outcome is correct and the testbench
-must accept both.
+below. Where the order is free, either outcome is correct and a testbench
+must accept both. Cycle numbers refer to the slot in which the event falls.
 
-===========================  ==================================================
-Requests                     Outcome
-===========================  ==================================================
-Two cells for one output,    The arbitration of the specification, section
-or for one stage 3 link,     4.3, picks one. The other is not acknowledged,
-in one slot                  stays at its head and is sent again in the next
-                             slot with a new rank.
-Locked output and a first    The first cell is refused at stage 4, also when
-cell                         it comes from the owner, and is sent again every
-                             slot until the lock ends with a confirmed last
-                             cell or a timeout.
-Lock timeout and a late      A continuation confirmed within ``lock_limit``
-continuation                 started slots after the packet's previous
-                             confirmed cell keeps the lock. Once the timer
-                             expires in slot N, the slices release the lock and
-                             the mirror aborts the packet in the same update,
-                             and no continuation of it is sent afterwards. One
-                             at a queue head is discarded, and one being
-                             received or arriving later is dropped as ORPHAN.
-                             Each frees its buffer, returns one credit and
-                             counts once in DROPS. For a continuation whose
-                             last beat is within 10 cycles of the aborting
-                             decision the order is free between discard and
-                             ORPHAN. The next first cell of the input passes
-                             normally.
-AHB table access and the     They never meet, because software reaches only
-live read of a slot          the shadow table. An access while a swap is
-                             pending may reach either table (order free), so
-                             software waits until CTRL[8] reads 0.
-Swap request and the wrap    A request written near the read of entry 0 takes
-of the slot index            effect at this wrap or the next (order free).
-Writes and reads of two      They never meet. Each SRAM port serves them in the
-inputs on one SRAM           fixed rotation of the specification, section 6.1.
-Freed buffer and a new       A buffer is free only after the last read of its
-cell                         slot, and its credit follows the free. A first
-                             beat in the cycle in which the last free buffer
-                             is being freed takes it or is dropped as NOBUF
-                             (order free). Only a partner without a credit can
-                             send such a cell.
-``sos`` and enable           A ``sos`` at the pins in a cycle after the data
-                             phase of the enabling write aligns the counter. A
-                             ``sos`` in the last cycle of that data phase
-                             aligns it or is ignored without an error (order
-                             free). A write that clears enable is seen in the
-                             first cycle 13 after its data phase, and dispatch
-                             stops at the slot boundary that follows.
-LOCK write and running       A write while dispatch runs can make the mirror
-locks                        and the slices expire a lock in different slots.
-                             SLICE is then set and the state recovers within
-                             ``lock_limit`` slots. Software writes LOCK only
-                             while STATUS[0] is 0.
-Reset and traffic in flight  Everything in flight is lost as section 5 gives,
-                             and no port takes a transfer while the logic
-                             behind it is in reset.
-``ing_ready`` and the first  ``ing_ready`` rises first, in cycle R, and the
-credit after reset           initial credits follow in cycles R+1 to
-                             R+``QUEUE_DEPTH``.
-Credits of one port in one   Each freed buffer earns a credit. The pulses are
-cycle                        sent one per cycle and none is lost.
-ERR clear and a new event    The bit stays set.
-of the same bit
-DROPS write and a drop in    The count ends at 0 or 1 (order free).
-one cycle
-Repeated CTRL writes         Setting enable while it is 1, or requesting a
-                             swap while one is pending, has no effect.
-===========================  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Requests
+     - Outcome
+   * - Two cells for one output, or for one stage 3 link, in one slot
+     - The arbitration of the specification, section 4.3, picks one. The
+       other is not acknowledged, stays at its head and is sent again in the
+       next slot with a new rank.
+   * - Locked output and a first cell
+     - The first cell is refused at stage 4, also when it comes from the
+       owner, and is sent again every slot until the lock ends with a
+       confirmed last cell or a timeout.
+   * - Lock timeout and a late continuation
+     - A continuation confirmed within ``lock_limit`` started slots after the
+       packet's previous confirmed cell keeps the lock. Once the timer
+       expires in the decision of slot N, the slices release the lock and the
+       mirror aborts the packet in the same slot, and no continuation of it is
+       sent afterwards. A continuation whose last beat was at the pins by
+       cycle 9 of slot N is discarded at its queue head. One whose last beat
+       is at the pins in cycle 17 or later is dropped as ORPHAN. Each frees
+       its buffer and returns one credit. The ORPHAN drop counts in DROPS and
+       the discard does not. The next first cell of the input passes
+       normally.
+   * - Lock timeout and a cell boundary
+     - For a cell whose first or last beat is at the pins within 3 cycles of
+       the aborting decision (cycles 10 to 16 of slot N), the order is free
+       between the abort and the check of that beat.
+   * - Lock timeout while a later packet is open at the ingress
+     - The order is free. The abort may close the later packet, and its
+       continuations are then dropped as ORPHAN.
+   * - Discard and a first cell reaching the head
+     - A first cell that reaches the head of a marked priority in the
+       decision that discards the continuation ahead of it may be sent in that
+       decision or in the next (order free).
+   * - CTRL write and a dispatch decision
+     - A write whose data phase ends at least 4 cycles before a decision is
+       seen by it, and one that ends at least 4 cycles after is seen by the
+       next. Within 3 cycles of the decision the order is free. Dispatch
+       stops at the slot boundary after the first decision that sees enable
+       at 0.
+   * - ``sos`` and enable
+     - A ``sos`` at the pins more than 3 cycles after the data phase of the
+       enabling write aligns the counter. A ``sos`` within 3 cycles of that
+       data phase aligns it or is ignored without an error (order free).
+   * - Swap request or table write and the wrap of the slot index
+     - A swap request less than 24 cycles before cycle 0 of the slot with
+       index 0 takes effect at this wrap or at the next (order free). A table
+       write in that window while a swap is pending may reach either table
+       (order free), so software waits until CTRL[8] reads 0 before it writes
+       the table again.
+   * - AHB table access and the live read of a slot
+     - They never meet, because software reaches only the shadow table.
+   * - Writes and reads of two inputs on one SRAM
+     - They never meet. Each SRAM port serves them in the fixed rotation of
+       the specification, section 6.1.
+   * - Freed buffer and a new cell
+     - A buffer is free only after the last read of its slot, and its credit
+       follows the free. A first beat in a cycle in which the only free
+       buffer is being freed takes it or is dropped as NOBUF (order free).
+       Only a partner without a credit can send such a cell.
+   * - LOCK write and running locks
+     - A write while dispatch runs can make the mirror and the slices expire
+       a lock in different slots. SLICE is then set and the state recovers
+       within ``lock_limit`` slots. Software writes LOCK only while STATUS[0]
+       is 0.
+   * - Reset and traffic in flight
+     - Everything in flight is lost as section 5 gives, and no port takes a
+       transfer while the logic behind it is in reset.
+   * - ``ing_ready`` and the first cell after reset
+     - ``ing_ready`` rises first, in cycle R, and the initial credits follow
+       in cycles R+1 to R+``QUEUE_DEPTH``. A cell whose first beat is at the
+       pins in cycle R+1, on the credit pulse of that cycle, is taken.
+   * - Credits of one port in one cycle
+     - Each freed buffer earns a credit. The pulses are sent one per cycle
+       and none is lost.
+   * - ERR clear and a new event of the same bit
+     - The bit stays set.
+   * - DROPS write and a drop in one cycle
+     - The count ends at 0 or 1 (order free).
+   * - Repeated CTRL writes
+     - Setting enable while it is 1, or requesting a swap while one is
+       pending, has no effect.

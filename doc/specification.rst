@@ -47,7 +47,8 @@ Queue depth                 ``QUEUE_DEPTH`` = 16 cells per input (8 to 32 accept
 Cell buffer                 8 x 128x64 single-port SRAM per slice, 32 in all
 Schedule tables             2 x 256x64 single-port SRAM at the top
 Clock                       ``clk``, 1.0 ns in mode ``func``, 10 ns in mode ``shift``
-Estimated cells             20,500 per slice, 19,000 at the top, 101,000 in all
+Cells at synthesis          31,372 per slice, 47,783 at the top (section 10.5)
+Die                         681.696 x 136.08 um (section 10.6)
 ==========================  ====================================================
 
 The names below are fixed, because the flow, the constraints and the sign-off
@@ -74,29 +75,35 @@ Core Interface. The sizes used here are derived in section 10.
 
 The units are listed below with the level that holds them.
 
-===================  =======  =================================================
-Unit                 Level    Function
-===================  =======  =================================================
-``sf_route_se``      slice    stage 3 and 4 SE with a two-cycle decision and,
-                              in stage 4, the output locks
-``sf_spread_se``     slice    stage 1 and 2 SE with a one-cycle permutation
-``sf_network``       slice    the 16 SEs, the stage links and the acknowledge
-                              path
-``sf_cell_store``    slice    beat gather, write and read slots and read
-                              serializer of one SRAM pair of inputs
-``sf_sram_128x64``   slice    wrapper of the cell buffer macro
-``sf_queue_ctrl``    top x16  free list, priority queues, ingress checks,
-                              dispatch, lock mirror, credits and ready
-``sf_ack_compare``   top x16  compare of the four slice acknowledges
-``sf_egress_merge``  top x16  join of the four 16-bit pieces of an output
-``sf_schedule``      top      slot counter, ``sos`` alignment, schedule tables,
-                              permutation check
-``sf_sram_256x64``   top      wrapper of the schedule table macro
-``sf_ahb_regs``      top      AHB-Lite slave and registers
-``sf_reset_tree``    top      registered reset pipeline
-``sf_clock_gate``    both     wrapper of ``ICGx1_ASAP7_75t_R``, test enable
-                              on ``scan_en``
-===================  =======  =================================================
+===================  ========  ================================================
+Unit                 Level     Function
+===================  ========  ================================================
+``sf_route_se``      slice     stage 3 and 4 SE with a two-cycle decision and,
+                               in stage 4, the output locks
+``sf_spread_se``     slice     stage 1 and 2 SE with a one-cycle permutation
+``sf_network``       slice     the 16 SEs, the stage links and the acknowledge
+                               path
+``sf_cell_store``    slice     beat gather, write and read slots and read
+                               serializer of one SRAM pair of inputs
+``sf_slot_timer``    slice x4  slot strobes of one quarter of the slice, for
+                               its two cell stores and its SEs
+``sf_sram_128x64``   slice     wrapper of the cell buffer macro
+``sf_queue_ctrl``    top x16   free list, priority queues, ingress checks,
+                               dispatch, lock mirror, credits and ready
+``sf_ack_compare``   top x16   compare of the four slice acknowledges
+``sf_egress_merge``  top x16   join of the four 16-bit pieces of an output
+``sf_schedule``      top       slot counter, ``sos`` alignment, schedule
+                               tables, permutation check
+``sf_sram_256x64``   top       wrapper of the schedule table macro
+``sf_ahb_regs``      top       AHB-Lite slave and registers
+``sf_reset_tree``    top       registered reset pipeline
+``sf_clock_gate``    both      wrapper of ``ICGx1_ASAP7_75t_R``, test enable
+                               on ``scan_en``
+===================  ========  ================================================
+
+Quarter q of a slice serves SRAMs 2q and 2q+1 and the SEs numbered q. Each
+quarter has its own slot timer, so that no strobe register drives the whole
+length of the slice.
 
 2 Cell Format
 =============
@@ -144,9 +151,11 @@ input's free list at the first beat of a cell and the beats are forwarded to
 the four slices on ``wr_*``, which write them into the SRAMs under that buffer
 number. The tags, and a next pointer per buffer, are kept at the top. Each
 input has four priority queues, kept as linked lists with a head and tail per
-priority. A cell is linked in only when it is eligible, that is when its last
-word is safely in the SRAMs of all four slices. The link rules, the drops and
-the credits are given in the interface, section 2.
+priority. A cell is linked in only when its last word is safely in the SRAMs
+of all four slices. Let t be the cycle in which its last beat is at the
+``ing_`` pins. The cell is linked in at the end of cycle t+8 and takes part in
+every decision made in cycle t+10 or later. The link rules, the drops and the
+credits are given in the interface, section 2.
 
 Each input also keeps two packet states. The ingress state records the packet
 that is open on the link and is checked as cells arrive. The dispatch state
@@ -160,7 +169,8 @@ In cycle 13 of slot N every input decides what it sends in slot N+1. The
 decision takes these steps in order.
 
 1. Retire. If ``ack_ok`` of slot N is 1, the cell is removed from its queue. Its
-   buffer is freed after its last SRAM read in cycle 16, and a credit follows.
+   buffer is freed at the end of cycle 16, after the last SRAM read, and its
+   credit pulse is at the pins in cycle 18.
 2. Lock mirror. While a packet is in progress, a confirmed continuation clears
    the input's lock timer and a confirmed last cell ends the packet. Otherwise
    the timer advances by one, and the packet is aborted (section 3.3) when the
@@ -185,18 +195,26 @@ slices do, so both freeze while dispatch is disabled.
 ----------------
 
 When the lock mirror expires, the packet ends and three things happen in the
-same decision. The open packet at the ingress of that input is closed,
-including a continuation that is being received. The timeout is flagged
-(TIMEOUT). The priority is marked for discard, and from that decision on every
-decision removes the head of that priority while it is a continuation, one
-cell per decision, frees its buffer and returns its credit. The mark clears
+same decision. The packet that is open at the ingress of that input is closed,
+whichever packet it is. The timeout is flagged (TIMEOUT). The priority is
+marked for discard.
+
+A continuation at the head of a marked priority is discarded in the aborting
+decision itself. After that, every decision of the input discards at most one
+continuation, from the highest marked priority. A discarded cell frees its
+buffer and returns a credit, but it is not counted in DROPS. The mark clears
 only when the head of that priority is a first cell. It must survive an empty
 queue, because a continuation accepted just before the abort can still be on
 its way to eligibility, and it would otherwise block the queue for good.
 
+At the ingress, a continuation whose last beat is at the pins in cycle 13 of
+the aborting slot or later is dropped as ORPHAN. One whose last beat came
+earlier has already been accepted and is discarded at its queue head.
+
 The slice releases the lock in the update of the same slot, because it counts
-the same started slots against the same ``lock_limit`` (section 4.4). A
-difference between the four slices' ``lock_expired`` pulses and the mirror is
+the same started slots against the same ``lock_limit`` (section 4.4). The top
+delays the mirror's abort to meet the slices' ``lock_expired`` pulses in
+cycle 16, and any difference between the four pulses and the mirror is
 flagged as SLICE.
 
 4 Network
@@ -247,6 +265,11 @@ ranked by these rules in order.
    Here s is ``slot_index`` and o is the output number, 4m+j for stage 3 SE m
    output j and 4j+d for stage 4 SE j output d.
 
+The rank is not computed by a subtraction. Each candidate first compares its
+source with (s+o) mod 16, and a source at or above that value comes first.
+Sources on the same side are then compared with each other. This gives the
+order of rule 4.
+
 A cell is acknowledged when it wins in stage 3 and in stage 4. The order is
 taken from the slot index and the source input, so it is unchanged when
 stages 1 and 2 move an input to another SE port, and the slices hold no
@@ -261,8 +284,9 @@ Every stage 4 output keeps a lock bit, the owner's source input (4 bits) and a
 timer (8 bits). Stage 4 grants only tentatively. For every output the slice
 keeps which source was granted in slot N and that cell's first and last flags,
 and applies the update below only when ``ack_ok`` of that source is 1. The
-``ack_ok`` pins are valid in cycle 14, and the update is complete by the end of
-cycle 15, ahead of the first stage 4 decision of slot N+1 in cycle 23.
+``ack_ok`` pins are valid in cycle 14 and registered at the pin, and the
+update is complete by the end of cycle 15, ahead of the first stage 4 decision
+of slot N+1 in cycle 23.
 
 The update of an output is listed below.
 
@@ -278,9 +302,11 @@ none, output locked              timer + 1, and released with a
                                  at least ``lock_limit``
 ===============================  ==============================================
 
-The update runs once per ``slot_start``. A grant that one slice gave and
-another did not is never confirmed, so the four slices keep equal lock states
-and a fault costs one retry.
+The new timer value is compared with ``lock_limit`` in 9 bits, so a timer at
+255 does not wrap. The timer of an unlocked output has no meaning. The update
+runs once per ``slot_start``. A grant that one slice gave and another did not
+is never confirmed, so the four slices keep equal lock states and a fault
+costs one retry.
 
 5 Slot and Loop Timing
 ======================
@@ -332,20 +358,36 @@ takes 14 cycles. Cycles 14 and 15 are spare for pipeline stations that
 placement may need. The top measures the loop on every slot and reports it in
 the LOOP register (interface, section 6.3).
 
-The dispatch register is loaded only at the slot boundary, and the slices
-capture ``dsp_*`` only with ``slot_start``. A decision made early therefore
-never reaches an SRAM read of the running slot.
+``ack`` is a level that the slice holds until its next update, and the top
+samples it only at the end of cycle 12. The dispatch register is loaded only
+at the slot boundary, and the slices capture ``dsp_*`` only with
+``slot_start``. A decision made early therefore never reaches an SRAM read of
+the running slot.
+
+Slot starts may be any 16 or more cycles apart. The slice derives all its slot
+timing from ``slot_start``, with a flag for a slot that directly follows the
+previous one and a serializer lane counter that runs on into the next slot.
 
 5.2 Data Timing
 ---------------
 
-Data follows the header through the same SEs. Each SE loads the select
-registers of its data path in the fixed cycle in which beat 0 passes, so the
-decisions for slot N+1, which start in cycle 17, do not disturb the beats of
-slot N, which run to cycle 27. Beat b of the cell granted at output o in slot
-N is valid at the slice's ``out_*`` pins in cycle 12+b, with ``out_soc`` on
-beat 0 and ``out_src`` on every beat. The merge register and the egress pin
-register follow in the top.
+Data follows the header through the same SEs. The serializer delivers beat b
+of every input to stage 1 in cycle 7+b. The data path is registered at stage
+1, on the link from stage 1 to stage 2, after stages 2 and 3 together, on the
+link from stage 3 to stage 4 and at the output, so beat b is valid at the
+slice's ``out_*`` pins in cycle 12+b. ``out_soc`` is high on beat 0 and
+``out_src`` comes with every beat. ``out_data`` is undefined while
+``out_valid`` is low, and ``out_src`` resets to 0.
+
+Each SE loads the path select of its data path once per slot, at the end of
+cycle 6 in stage 1, cycle 8 in stages 2 and 3 and cycle 10 in stage 4. The
+decisions for slot N+1, which start in cycle 17, therefore do not disturb the
+beats of slot N, which run to cycle 27. Note that with slots 16 cycles apart,
+beat 15 of slot N passes each SE in the cycle that ends with the select load
+for slot N+1, so none of these loads can move later.
+
+The egress merge and the egress pin register follow in the top, and beat b is
+at the ``egr_`` pins in cycle 14+b.
 
 5.3 Partition Pins
 ------------------
@@ -366,7 +408,7 @@ Pin               Dir  Width/port  Edge     Timing and meaning
 ``dsp_buf``       in   4           north    valid in cycle 0
 ``dsp_tag``       in   12          north    valid in cycle 0
 ``ack``           out  1           north    tentative acknowledge of slot N,
-                                            valid in cycle 12
+                                            held level, sampled in cycle 12
 ``ack_ok``        in   1           north    compared acknowledge of slot N,
                                             valid in cycle 14
 ``out_valid``     out  1           south    beat b valid in cycle 12+b
@@ -390,19 +432,9 @@ Pin               Dir  Width/port  Edge     Timing and meaning
 5.4 Partition Port Budgets
 --------------------------
 
-.. note::
-
-   The budget figures of each pin group are derived from the top's paths and
-   are entered here, with the slice constraints, once the top is placed.
-
-Every slice pin is registered on both sides, so each crossing is one full
-cycle split between the levels. At a slice input, the slice's share is the
-period less the top's clock-to-output, the top's wire to the pin and the setup
-uncertainty. At a slice output, the top's share is its wire from the pin to
-its capture register plus setup. Both count from the mean clock arrival at the
-registers, and both are read from the placed top at the slow corner with 5 %
-derate. The table below gives the launch and capture of each group and the
-cycle of the slot in which the value crosses.
+Every slice pin is registered on both sides, so each crossing is exactly one
+cycle split between the levels. The launch and capture of each pin group are
+listed below with the cycle of the slot in which the value crosses.
 
 ======================  ======  ========================  ========================  ==========
 Pins                    Dir     Launch                    Capture                   Cycle
@@ -413,7 +445,7 @@ Pins                    Dir     Launch                    Capture               
                                 south band                by ``slot_start``
 ``ack``                 out     slice ``ack`` register    top compare register,     12
                                                           north band
-``ack_ok``              in      top ``ack_ok`` register   slice lock update         14
+``ack_ok``              in      top ``ack_ok`` register   slice pin register        14
 ``out_*``               out     slice output register     top merge register,       12+b
                                                           south band
 ``slot_*``, ``sched``   in      top schedule registers,   slice registers           0
@@ -425,10 +457,99 @@ Pins                    Dir     Launch                    Capture               
                                                                                     ``shift``
 ======================  ======  ========================  ========================  ==========
 
-The ``dsp_*`` path is the longest, because it runs from the south band to the
-north edge of every slice over M7. The ``lock_limit`` pins are timed as a
-one-cycle path like the others, so that a write of LOCK reaches the four slices
-in the same cycle.
+The usable cycle is 970 ps, the 1.0 ns period less 30 ps of setup
+uncertainty. Paths are costed at the slow corner with about 90 ps of flop
+clock-to-output, about 55 ps for 50 um of repeated M6 or M7 wire and about
+30 ps of setup. The distances assume the slice die of run 03
+(642.4 x 26.2 um), channels of 3 um and bands of at most 10 um. The budget of
+a pin is the top's share of the cycle. It is the top's need plus half of what
+remains after both needs, rounded to 50 ps, and it is set as the input or
+output delay of the pin in ``constraints/sf_slice_func.sdc``. The margin of a
+level is its share less its need. The budgets are listed below, with times in
+ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 24 7 24 7 7 9
+
+   * - Pins
+     - Dir
+     - Top path
+     - Top need
+     - Slice path
+     - Slice need
+     - Budget
+     - Margin top / slice
+   * - ``wr_*``, ``dsp_*``, ``ack_ok``
+     - in
+     - band register, up to 110 um of M7 (``dsp_*`` from the south band to ``u_slice0``)
+     - 220
+     - up to 180 um to the group channel register, setup
+     - 230
+     - 500
+     - 280 / 240
+   * - ``ack``
+     - out
+     - up to 90 um to the north band, compare, setup
+     - 180
+     - channel register to the pin, up to 180 um
+     - 290
+     - 450
+     - 270 / 230
+   * - ``out_*``
+     - out
+     - up to 85 um to the south band, four-slice compare, setup
+     - 220
+     - logic region to column o, up to 250 um
+     - 365
+     - 400
+     - 180 / 205
+   * - ``slot_*``, ``sched``, ``lock_limit``, ``rst_n``
+     - in
+     - west end register, up to 100 um, fan-out to four slices
+     - 230
+     - pin to its register, up to 300 um, setup
+     - 360
+     - 400
+     - 170 / 210
+   * - ``lock_expired``
+     - out
+     - up to 100 um to the west end, mirror compare, setup
+     - 180
+     - logic region to the west pin, up to 300 um
+     - 420
+     - 350
+     - 170 / 200
+   * - ``scan_*``
+     - in/out
+     - west edge
+     -
+     -
+     -
+     - 400
+     -
+
+Every margin is at least 170 ps. The 5 % derate adds at most about 25 ps to
+any of these paths, and with the 40 ps of skew allowed between the levels
+(section 12) it is taken from these margins. The minimum delay of every pin
+is 0. Every slice input is driven by ``BUFx2_ASAP7_75t_R`` and every slice
+output drives 8 fF.
+
+The floorplans as built differ from these distances in two places. The
+channels of run 05 are 4.32 um instead of 3 um, so the longest top crossing,
+from the south band to the north edge of ``u_slice0``, is 117.8 um and the top
+crossings grow by at most 8 um, about 9 ps. In the slice of run 03 the pins of
+input 7 lie up to about 230 um from the channel of group 1, and those of input
+8 as far from group 2. If the input register is placed in the channel, the
+slice need of the north pins grows by about 55 ps, and the slice margins fall
+to 185 ps for the inputs and 175 ps for ``ack``. No budget changes.
+
+In mode ``shift`` every slice pin has a budget of 5.0 ns in the 10 ns cycle.
+The top's scan ports take 4 ns and the route to the slice about 0.3 ns, 4.3 ns
+in all.
+
+The ``lock_limit`` pins are timed as a one-cycle path like the others, so that
+a write of LOCK reaches the four slices in the same cycle.
 
 6 Cell Buffer SRAMs
 ===================
@@ -442,7 +563,8 @@ b/4 at lane b mod 4, which is bits [16(b mod 4)+15:16(b mod 4)]. A cell takes
 four words, and the address is {input B, buffer[3:0], word[1:0]}.
 
 The single port of each SRAM serves its two inputs in a fixed 4-cycle
-rotation, listed below. The rotation counter runs free from reset and is never realigned.
+rotation, listed below. The rotation counter runs free from reset and is never
+realigned.
 
 =====  ============================
 Phase  Access
@@ -454,22 +576,25 @@ Phase  Access
 =====  ============================
 
 One write and one read per input every four cycles carry full rate, as derived
-in section 10.3. The two inputs of an SRAM never meet on its port.
+in section 10.3. The two inputs of an SRAM never meet on its port. The SRAM
+pins are driven by the rotation multiplexer in the access cycle itself.
 
 6.2 Write and Read
 ------------------
 
 The slice registers ``wr_*`` at its pins, gathers four beats into a word and
-writes the word at the input's write slot. The last word of a cell whose beat
-15 is at the slice pins in cycle t is in the SRAM by the end of cycle t+6.
+writes the word at the input's write slot. Let t be the cycle in which beat 15
+of a cell is at the slice pins. The last word of the cell is in the SRAM by
+the end of cycle t+5.
 
 The slice captures ``dsp_*`` at the end of cycle 0 and holds them until the
-next ``slot_start``. The four words of the dispatched buffer are read at the
-input's read slots in cycles 1 to 16. Word 3 can be read in cycle 16, because
-the capture register changes only at the end of that cycle. The slot counter
-is aligned by ``sos`` while the rotation counter runs free, so the two can
-stand at any of four phase offsets. A serializer delivers beat 0 of all 16
-inputs to stage 1 in the same slot cycle for every offset.
+next ``slot_start``. Word k of the dispatched buffer is read at the input's
+read slot in cycles 4k+1 to 4k+4, so the reads fall in cycles 1 to 16. Word 3
+can be read in cycle 16, because the capture register changes only at the end
+of that cycle. The slot counter is aligned by ``sos`` while the rotation
+counter runs free, so the two can stand at any of four phase offsets. A
+serializer delivers beat 0 of all 16 inputs to stage 1 in the same slot cycle
+for every offset.
 
 A retired buffer is freed only after the last read of its slot, and a new cell
 can take it only after that.
@@ -489,7 +614,8 @@ A missing ``sos`` has no effect.
 
 The slot index s is the number of ``slot_start`` pulses since reset, modulo
 256, so the first slot after reset has index 0. Slot N with index s uses entry
-s of the live table, and the slices receive s[3:0] on ``slot_index``.
+s of the live table, and the slices receive s[3:0] on ``slot_index``. The
+index and the schedule word are held for the whole slot.
 
 7.2 Enable
 ----------
@@ -521,13 +647,17 @@ is replaced by the identity (select_i = i) and the error PERM is flagged.
 =======
 
 ``rst_n`` is active low and synchronous. It is registered at the west edge and
-passed through a pipeline of four stages in all to every block, so all four
-slices and the top leave reset in the same cycle. The slice registers its own
-copy as the fourth stage. The AHB slave is reset from the first stage, so that
-it can take a transfer while the rest is still in reset and hold it with wait
-states. Every register has a synchronous reset or none, because the ASAP7 scan
+passed through three stages at the top, and every block and slice registers
+the third stage once more, so all of them leave reset in the same cycle. The
+AHB slave is reset from the first stage, so that it can take a transfer in the
+first cycle after reset and hold it with wait states until the rest has left
+reset. Every register has a synchronous reset or none, because the ASAP7 scan
 flops have no asynchronous reset. Registers without reset hold data only, and
 the SRAM contents are not reset.
+
+The queue control drops ``ing_ready`` from the third stage, one cycle ahead of
+its own, so that the partner sees it within four cycles of the pin. The egress
+merge drops the beat in the cycle in which its reset releases.
 
 The core has one clock and one reset, and the slices are reset with the top.
 A reset stops all traffic, and the link partners, which are not reset, learn
@@ -553,6 +683,7 @@ ACK_MISMATCH        The four acknowledges of a cell are neither all 1 nor all
                     no slice changes a lock for it.
 EGR_MISMATCH        The four pieces of an egress beat differ in valid,
                     first beat or source. ``egr_valid`` is low for that beat.
+                    The flag is raised one cycle after the beat.
 SLICE               The ``lock_expired`` pulses of the slices differ from one
                     another or from the mirror. The slices keep running.
 PERM                A schedule byte is not a permutation. The identity is used
@@ -573,8 +704,8 @@ but they cannot undo a delivery.
 A port carries 64 bits per cycle at 1.0 GHz, 64 Gb/s. Sixteen ports give
 1.024 Tb/s. A slice carries 16 bits of every beat, 256 Gb/s.
 
-10.2 Cell Buffer
-----------------
+10.2 Cell Buffer and Queue Depth
+--------------------------------
 
 A slice holds 16 bits of each of the 16 beats of a cell, 256 bits or four
 64-bit words. With ``QUEUE_DEPTH`` 16, an input needs 16 x 4 = 64 words and an
@@ -582,10 +713,21 @@ SRAM that serves two inputs needs 128 words, which is the 128x64 macro. Sixteen
 inputs need eight SRAMs per slice and 32 in all, and with the two schedule
 tables the core has 34 macros.
 
-The depth changes the macro, not the throughput. At depth 8 the same macro is
-half used. At depth 32 an SRAM needs 256 words and the 256x64 macro, which is
-42 um tall instead of 21.6 um, so the slice band, and with it the strip, grows
-by about 20 um per slice.
+The depth changes the macro and the top's cell count, not the throughput. Run
+02a synthesized the top at each accepted depth, with the results below.
+
+=================  ============  ============================================
+``QUEUE_DEPTH``    Top cells     Cell buffer SRAM
+=================  ============  ============================================
+8                  35,808        ``fakeram7_128x64``, half used
+16                 47,783        ``fakeram7_128x64``
+32                 70,267        ``fakeram_256x64``, 42 um tall
+=================  ============  ============================================
+
+The depth stays at 16. At depth 8 the kit has no 64x64 macro, so the slices
+would keep the same eight macros half empty. At depth 32 the 42 um macro does
+not fit a slice band of 26.2 um, each band would grow by about 20 um, and the
+top's count exceeds the sign-off size bar (section 10.5).
 
 10.3 SRAM Bandwidth
 -------------------
@@ -596,50 +738,82 @@ need two writes and two reads every four cycles, which uses the single port in
 every cycle. There is no spare access, which is why the rotation is fixed and
 the SRAM serves no other client.
 
-10.4 Credit Loop and Queue Depth
---------------------------------
+10.4 Credit Loop
+----------------
 
 A buffer is held from the first beat of its cell until its credit is at the
 pins. With no blocking this takes 15 cycles for the rest of the cell, 10
 cycles to eligibility, up to 15 cycles until the next decision, 3 cycles to
-the next slot, 16 cycles to the last read and at most 8 cycles to the credit
-pin, 67 cycles or about 4.2 slots in all. At full rate an input therefore
-needs about 5 buffers plus the partner's own turnaround, and the 16 buffers
-leave about 11 slots for blocked cells and retries before the partner must
-wait.
+the next slot and 18 cycles to the credit pulse of that slot, 61 cycles or
+about 3.8 slots in all. At full rate an input therefore needs about 4 buffers
+plus the partner's own turnaround, and the 16 buffers leave about 12 slots
+for blocked cells and retries before the partner must wait.
 
 10.5 Cells and Area
 -------------------
 
-The cell counts are estimates until the first synthesis. The area below
-assumes about 6,000 flops per slice at 0.36 um2 (``SDFHx1``) and about 14,500
-other cells at 0.07 um2 on average.
+The requirements estimate 20,500 cells per slice and 19,000 at the top,
+101,000 in all, and the area was first sized for about 6,000 flops per slice.
+These figures are estimates. The first synthesis at full depth gives the
+counts below, each from the run named.
 
-=============================  ==============  ===========================
-Item                           Slice           Note
-=============================  ==============  ===========================
-Standard cells                 20,500          estimate
-Standard cell area             3,200 um2       estimate
-SRAM area                      2,890 um2       8 x 16.72 x 21.6 um
-Utilization                    48 %            starting value
-Partition area                 12,700 um2      (3,200 + 2,890) / 0.48
-Band height                    23 um           21.6 um macro + 1.4 um
-Band length                    550 um          12,700 / 23
-=============================  ==============  ===========================
+==================================  ============  ============  ==============
+Figure                              ``sf_slice``  ``sf_core``   Run
+==================================  ============  ============  ==============
+Cells, estimate                     20,500        19,000        requirements
+Cells at synthesis                  31,372        47,783        02, 02a
+Flops                               8,229         11,744        02
+Clock gates                         52            548           02
+Cell area with scan flops (um2)     5,102         7,464         02
+SRAM area (um2)                     2,889         1,404         macro sizes
+Cells after placement               33,338        52,778        04, 05
+==================================  ============  ============  ==============
 
-The top holds about 19,000 cells, most of them per-input logic in the two
-bands, and four instances of 20,500 give 101,000 placed cells in all. The
-bands must stay at or below about 50 % before taps, the clock tree and hold
-repair, which add 7 to 10 points. At depth 32 the bands are sized again.
+The SRAM area is 8 x 16.72 x 21.6 um per slice and 2 x 16.72 x 42 um at the
+top. Four slices and the top hold 173,271 cells at synthesis. Most of the
+excess over the estimate lies in registers that the pin timing demands. The
+slice keeps four 64-bit word buffers per input in its cell stores (4,048
+flops), and 3,433 flops lie in the network. The top has two 64-bit register
+stages on every ingress and egress link (4,096 flops). The sign-off size check
+allows 1.5 times the cell count set for each level, 61,500 cells per slice and
+57,000 at the top, and both levels are within it at depth 16.
 
 10.6 Strip
 ----------
 
-The strip is the slice length plus a west end of about 40 um, about 590 um.
-Four slice bands of 23 um, three channels of about 3 um and two top bands make
-up the height. A 5:1 outline gives about 118 um, which leaves about 8.5 um for
-each band within the 10 um limit. The outline is set again from the first
-synthesis.
+The requirements fix the outline at five times as long as it is tall. Its
+height is the stack of four slice dies, three channels and two bands, listed
+below from north to south as placed in run 05.
+
+==================================  ============
+Region                              Height (um)
+==================================  ============
+North band                          9.168
+``u_slice0`` to ``u_slice3``        4 x 26.208
+Channels                            3 x 4.32
+South band                          9.12
+Total                               136.08
+==================================  ============
+
+The length is the west end of 38.88 um, the slice length of 642.384 um and a
+margin of 0.432 um at the east edge, 681.696 um, or 5.0 times the height. The bands and the
+channels stay within the 10 um limit.
+
+The slice height follows from the outline and the starting utilization of
+48 %. A slice needs 7,991 um2 of cells and SRAMs with scan flops (run 03). With
+a core 23.76 um tall, the 5:1 outline leaves a slice short enough that the
+core would be 55 % full, so the next height of 25.92 um (96 rows) was taken
+(run 03). The slice core is then 641.52 x 25.92 um = 16,628 um2, and
+7,991 / 16,628 = 48 %. The 21.6 um SRAMs leave 4.3 um below them for rows.
+
+The top's 7,464 um2 of cells would fill the two bands, about 11,700 um2, to
+64 %, so the top logic also uses the channels and the west end. Run 05 placed
+it at 34.1 % of the area beside the slices and tables, with the north band at
+41.9 % and the south band at 29.8 %.
+
+Run 05 reads the slices from an abstract of the globally placed slice of run
+03, and the timing of both levels rests on the typical-only SRAM models, so
+the figures of runs 04 and 05 are estimates.
 
 10.7 Loop Budget
 ----------------
@@ -649,7 +823,8 @@ route stage, one for each spread stage and link hop, three for the acknowledge
 path, one each for the crossings to and from the top, and one for the
 decision. The two spare cycles absorb pipeline stations on the longest hops,
 the stage 1 to stage 2 link from the SRAM groups at the slice ends and the
-crossing of the strip from the south band to the slice north pins.
+crossing of the strip from the south band to the slice north pins. The
+workload run of the testbench reads 14 in LOOP on the RTL.
 
 11 Floorplan
 ============
@@ -657,37 +832,42 @@ crossing of the strip from the south band to the slice north pins.
 11.1 Strip
 ----------
 
-The core is a strip five times as long as it is tall, about 590 x 118 um. The
-ingress SerDes bank lies along the north edge and the egress bank along the
-south edge. Each edge takes its pins in its bank's port order, with port 0 at
-the west. AHB-Lite, ``sos`` and the other control pins enter at the west end.
-The regions are listed below from north to south.
+The core is a strip five times as long as it is tall, 681.696 x 136.08 um.
+The ingress SerDes bank lies along the north edge and the egress bank along
+the south edge. Each edge takes its pins in its bank's port order, with port 0
+at the west. AHB-Lite, ``sos`` and the other control pins enter at the west
+end. The regions are listed below from north to south.
 
 ==========================  ==============  ===================================
 Region                      Height          Contents
 ==========================  ==============  ===================================
-North band (top)            at most 10 um   ingress pin registers, buffer
+North band (top)            9.168 um        ingress pin registers, buffer
                                             allocation, credits and acknowledge
                                             compare of port p in column p
-``u_slice0``                23 um           slice, orientation R0
-Channel (top)               about 3 um      repeaters, M7 landing on slice pins
-``u_slice1``                23 um           slice, R0
-Channel (top)               about 3 um      as above, clock trunk
-``u_slice2``                23 um           slice, R0
-Channel (top)               about 3 um      as above
-``u_slice3``                23 um           slice, R0
-South band (top)            at most 10 um   egress merge of output o, tag
+``u_slice0``                26.208 um       slice, orientation R0
+Channel (top)               4.32 um         repeaters, M7 landing on slice pins
+``u_slice1``                26.208 um       slice, R0
+Channel (top)               4.32 um         as above, clock trunk
+``u_slice2``                26.208 um       slice, R0
+Channel (top)               4.32 um         as above
+``u_slice3``                26.208 um       slice, R0
+South band (top)            9.12 um         egress merge of output o, tag
                                             store, priority queues and dispatch
                                             register of input p, in column p
-West end (top)              full height     schedule tables (16.72 x 42 um, R0
-                            about 40 um     or MY), AHB slave, slot counter,
-                            wide            reset root, clock and control pins
+West end (top)              full height,    schedule tables (16.72 x 42 um, MY,
+                            38.88 um wide   pins facing east), AHB slave, slot
+                                            counter, reset root, clock and
+                                            control pins
 ==========================  ==============  ===================================
 
-Column p is 1/16 of the slice length, about 35 um, counted from the slice's
-west edge. The ingress pins of port p, the slice north pins of input p and the
-queue control of input p lie in column p. The egress pins of output o and the
-slice south pins of output o lie in column o.
+The slices stand at x = 38.88 um. Their origins are multiples of the M4 and M5
+pitches, so the slice pins lie on the top's tracks. Column p is 1/16 of the
+slice length, about 40 um, counted from the slice's west edge. The ingress
+pins of port p, the slice north pins of input p and the queue control of
+input p lie in column p. The egress pins of output o and the slice south pins
+of output o lie in column o. Top logic that does not fit the bands is placed
+in the channels and the west end. The floorplan check holds each band to at
+most 55 % after global placement.
 
 The slices are stacked across the strip rather than placed along it. Every
 port's beat fans out to the four slices north to south on M7, which the top
@@ -701,19 +881,26 @@ bisection of the crossbar lies inside each slice.
 A finFET process has its fins in one direction, so a macro can be placed only
 in R0, R180, MX or MY. The 128x64 macro is 16.72 x 21.6 um with its pins on
 the west edge on M4. Its obstructions cover M1 to M4, so only M5 and M6 pass
-over it, and M6 alone carries horizontal wires across it, about 330 tracks in
-23 um less the straps.
+over it, and M6 alone carries horizontal wires across it, about 330 tracks
+less the straps.
 
 The eight SRAMs therefore stand in four groups of two, two groups at each end
 of the slice. From west to east these are group 0 (inputs 0 to 3), group 1
 (inputs 4 to 7), the logic region, group 2 (inputs 8 to 11) and group 3
 (inputs 12 to 15). In a group the two macros face each other across a channel,
 the west one in MY with its pins on its east edge and the east one in R0. The
-channel contains the cell stores of the group's four inputs and stage 1 SE g,
-which serves inputs 4g to 4g+3. The logic region contains stages 2, 3 and 4
-and the output registers. The macros are flush with the north edge. The
-1.4 um below them is too narrow for taps, so it is blocked for placement and
-left for routing.
+channel contains the cell stores of the group's four inputs, stage 1 SE g,
+which serves inputs 4g to 4g+3, and the slot timer of quarter g. The logic
+region contains stages 2, 3 and 4 and the output registers. The macros are
+flush with the north edge of the core, and rows stop 0.54 um from every macro
+edge (run 01).
+
+In run 03 the channel is 25.92 um wide and holds the 1,012 flops of the
+group's two cell stores. Run 04 found 2,725 congested routing cells over the
+inner macro of each end, because the placer spread part of each cell store
+into the logic region and its SRAM read data then crossed that macro on M6.
+The group's cells are therefore fenced into a wider channel. The floorplan
+check rejects a cell store flop outside its channel.
 
 The stage links that cross the middle of the slice, about 500 wires, cross no
 SRAM. The cut through an inner group carries only the outer group's traffic,
@@ -760,6 +947,12 @@ Registers on port paths (``ing_``, ``egr_``,   within 30 ps of the mean
 ``ahb_``)                                      arrival
 =============================================  ===============================
 
+Clock gates are used only where a wide register group has a clear enable. In
+the slice these are the ``dsp_*`` capture registers of each quarter and the
+word, hold and serializer registers of each input. The capture registers are enabled by
+``slot_start`` or by reset, because their synchronous reset needs a running
+clock. The slice has 52 clock gates and the top 548 (run 02).
+
 13 Power Grid
 =============
 
@@ -776,23 +969,28 @@ feed points, while a slice is fed over M6 pins spread along its whole length,
 so the top takes 2.5 % and a slice 0.5 %.
 
 The power figures are estimates. The macros draw 4 mW per 128x64 and 5 mW per
-256x64, 32 x 4 + 2 x 5 = 138 mW. With at least 60 mW of logic, the core draws
-about 200 mW on 0.07 mm2, about 2.8 W/mm2. A top mesh fed at a 50 um pitch was
-estimated at 2.3 to 3.0 % for this density. The drop of a mesh grows with the
-square of the feed pitch at a given current density, so at 45 um it falls to
-(45/50)^2 = 0.81 of that, 1.9 to 2.4 %, within the 2.5 % share. A slice fed
-over its M6 pins drops about 0.2 %.
+256x64, 32 x 4 + 2 x 5 = 138 mW. With at least 60 mW of logic, the core was
+planned at about 200 mW on 0.07 mm2, about 2.8 W/mm2. A top mesh fed at a
+50 um pitch was estimated at 2.3 to 3.0 % for this density. The drop of a mesh
+grows with the square of the feed pitch at a given current density, so at
+45 um it falls to (45/50)^2 = 0.81 of that, 1.9 to 2.4 %, within the 2.5 %
+share. A slice fed over its M6 pins drops about 0.2 %. The die of run 05 is
+0.093 mm2, but the logic has grown by about 70 % (section 10.5), so the
+density is taken as unchanged until the workload's activity gives a power
+figure.
 
 14 Scan
 =======
 
 Every flop is a scan flop. ASAP7 ``SDFH`` has only a QN output, so every
 chain inverts at each flop and a shifted pattern arrives inverted when the
-chain length is odd. A slice has four chains. The top has as many chains of
-its own as keep each at or below 2,500 flops, four at depth 16 for its about
-8,000 flops. The core's ``scan_in[19:0]`` and ``scan_out[19:0]`` carry the
-top's chains on bits 0 to 3 and the chains of slice k on bits 4+4k to 7+4k.
-The chains are stitched by placement, and ``scan_out`` is tied low until then.
+chain length is odd. No chain holds more than 2,500 flops. A slice has four
+chains, 4 x 2,057 for its 8,229 flops (run 03). The top has five chains of its
+own for its 11,744 flops, about 2,350 each. Run 05 found four too few, at
+2,936 flops a chain. The core's ``scan_in[20:0]`` and ``scan_out[20:0]`` carry
+the top's chains on bits 0 to 4 and the chains of slice k on bits 5+4k to
+8+4k. The chains are stitched after placement, and ``scan_out`` is tied low
+in the RTL.
 
 Shift runs at 100 MHz in mode ``shift``. There ``scan_en`` is an ordinary
 input with its 4 ns budget, so its change at every scan mux and clock-gate
@@ -802,13 +1000,17 @@ test pin is timed. In mode ``func`` it is held at 0. Clock gates take
 15 Verification
 ===============
 
+15.1 Testbench
+--------------
+
 A slot-level reference model in SystemVerilog (``model/sf_ref_model.sv``)
 predicts every egress beat and every credit from the ingress stimulus, with
 the same schedule, spread rotation, arbitration order, locks and aborts. The
 self-checking testbench of ``sf_core`` (``tb/sf_core_tb.sv``) uses it as its
 scoreboard and also checks order per input, output and priority, loss and
 duplicates. It is written from this specification independently of the RTL.
-Its runs are listed below.
+The link partners and the bus master check the credit count and the AHB-Lite
+protocol on their own. Its runs are listed below.
 
 =======================  ======================================================
 Run                      Checks
@@ -822,39 +1024,77 @@ Run                      Checks
                          while a packet is open
 ``test=errors``          every link error, its ERR bit, DROPS, credits, ``irq``
 ``test=credits``         ``ing_ready`` order, credit count, a long aborted
-                         packet
+                         packet, reset of the core alone
 ``test=ahb``             registers, ERROR responses, table window, swap, PERM
-``test=reset``           reset in mid-traffic with partners not reset, AHB and
-                         cell access in the first cycle after reset
+``test=reset``           reset in mid-traffic with partners not reset, AHB
+                         access in the first cycle after reset, a cell in the
+                         first cycle after ``ing_ready`` rises, reset with
+                         acknowledges in flight
 ``test=sos_phase``       enable and ``sos`` over the four rotation offsets,
                          late ``sos``, disable longer than ``lock_limit``
 ``test=starvation``      two long packets meeting in stage 3 under a rotating
-                         stage 2 table
-``test=timeout``         lock timeout against a late continuation
+                         stage 2 table, ties at every stage 4 output
+``test=timeout``         lock timeout against a late continuation, on every
+                         input, and lock limits of 1, 2 and 200
 =======================  ======================================================
 
+The testbench keeps its stimulus clear of the windows in which the interface
+leaves the order free (interface, section 7), and of a dropped cell that is
+also truncated. The model reports stimulus in such a window as an error, so
+those outcomes are not checked.
+
+15.2 Unit Benches
+-----------------
+
 Two small benches, run by ``make test``, cover what the core's ports cannot
-reach. ``tests/sf_slice_r1_tb.sv`` withholds ``ack_ok`` from a slice for a
-granted first cell and checks that no lock is taken. ``tests/sf_egress_merge_tb.sv``
-drives the merge with mismatching pieces and checks that ``egr_valid`` stays
-low and the error is flagged.
+reach. ``tests/sf_slice_r1_tb.sv`` drives one slice, withholds ``ack_ok`` for
+a granted first cell and checks that no lock is taken, and it checks the
+rotating order, the lock timer and a reset in mid-slot. With ``+fault=ack_ok``
+or ``+fault=rank`` its scoreboard expects a faulty slice and the run must
+fail. ``tests/sf_egress_merge_tb.sv`` drives the merge with pieces that
+disagree in valid, first beat or source and checks that ``egr_valid`` stays
+low and the error is flagged. With ``+fault=src`` it must fail.
 
-Two Murphi models, run by ``make model`` outside CI, check the protocol at the
-smallest size at which requests collide. ``model/murphi/sf_messages.m`` models
-the link packets, queue control, locks, acknowledges, credits and the lock
-timeout with two inputs, two outputs, two priorities, two buffers per input
-and packets of one and two cells. It checks output ownership, order, loss and
-duplicates outside the stated aborts, the credit bound and deadlock, and it
-treats a message that a state does not expect as an error.
-``model/murphi/sf_pipeline.m`` follows the queue control and two slices cycle
-by cycle while acknowledges are in flight. It checks that the slices' lock
-states never diverge when one grant is flipped, that no read uses the next
-slot's buffer, that no buffer is freed before its last read and that the
-decision of slot N+1 sees the acknowledge of slot N.
+15.3 Protocol Models
+--------------------
 
-A scan shift simulation passes a pattern through every chain, and a short
-four-state simulation checks that no control output is unknown after reset.
-The loop is also measured by the testbench on the final netlist.
+Murphi models of the link protocol and of the decision pipeline are being
+written. They will run outside CI.
 
-Results are recorded in ``runs/``. None of the runs, models or simulations
-above has a recorded result yet.
+15.4 Results
+------------
+
+The results on the RTL are listed below.
+
+===========================================  ==================================
+Check                                        Result
+===========================================  ==================================
+``signoff`` lock, design and bench,          PASS, all ten runs
+``sf_core``
+``signoff`` lock, design and bench,          PASS, through the core testbench
+``sf_slice``
+Workload figures                             offered 40.00 %, accepted
+                                             40.13 %, LOOP 14 cycles
+``make test``, both unit benches             PASS, and each fault run fails as
+                                             intended
+``signoff`` mutants, ``sf_slice``            PASS
+``signoff`` mutants, ``sf_core``             first run 25 of 30 caught (all)
+                                             and 14 of 20 (control), tests for
+                                             the survivors being improved
+Floorplan check, placed slice                PASS, and the damaged slice of
+                                             ``tests/cases/`` is rejected
+Floorplan check, placed top (run 05)         FAIL on four scan chains, not run
+                                             since the fifth chain was added
+===========================================  ==================================
+
+The accepted load counts the cells delivered inside the measuring window, so
+cells offered just before it can raise it slightly above the offered load.
+
+15.5 Not Yet Run
+----------------
+
+The testbench has not run on a netlist, so the loop has not been measured on
+the final netlist. The scan shift simulation through every chain, the
+four-state simulation of the control outputs after reset, coverage,
+equivalence, timing in both modes with extracted parasitics, static IR drop
+and the Murphi models have not run.
