@@ -1,0 +1,7 @@
+# ============================================================================
+# model.mk  Murphi models of the packet and pipeline rules
+# ============================================================================
+
+.PHONY: model
+model:
+	$(MAKE) -C $(ROOT)/model/murphi
