@@ -1043,6 +1043,7 @@ module sf_core_tb;
     end
     check(busy, $sformatf("an input had no cell in the slot reset in cycle %0d", block_phase));
     core_reset(8);
+    reg_expect(A_LOCK, 32'h0000_00FF, 32'd32, "LOCK read in the first cycle after reset");
     tick(2);
     wait_ports_up();
     fill_table(256, PATTERN_RANDOM);

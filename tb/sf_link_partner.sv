@@ -138,10 +138,18 @@ module sf_link_partner
   // Payload
   // ==========================================================================
 
+  // Only beat 0 carries the cell number in clear. The upper half of the
+  // later beats is scrambled, because a constant field would hide a beat
+  // order fault in the slice that carries it.
   function automatic logic [63:0] payload(int id, int b, int p);
     logic [31:0] mix;
-    mix = 32'(id) * 32'h9E37_79B1 ^ 32'(b + 1) * 32'h85EB_CA6B ^ 32'(p) * 32'hC2B2_AE35;
-    return {id[23:0], 4'(b), 4'(p), mix};
+    logic [31:0] upper;
+    mix   = 32'(id) * 32'h9E37_79B1 ^ 32'(b + 1) * 32'h85EB_CA6B ^ 32'(p) * 32'hC2B2_AE35;
+    upper = {id[23:0], 4'(b), 4'(p)};
+    if (b != 0) begin
+      upper = upper ^ ({mix[15:0], mix[31:16]} * 32'h2545_F491);
+    end
+    return {upper, mix};
   endfunction
 
   // ==========================================================================
