@@ -21,27 +21,40 @@ rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 config_section = awk -v title='\# $(2)' \
   'previous ~ /^\# =+$$/ && /^\# / { on = ($$0 == title) } { previous = $$0 } on' flow/$(1)/config.mk
 
-# A key holds the hashes of a stage's inputs and is rewritten only when they
-# change, because the checkout is laid anew each session and dates mean nothing.
+# A key holds the hashes of a stage's inputs. It is rewritten while make reads
+# this file, and only when they change, because the checkout is laid anew each
+# session and dates mean nothing. A key made as a target with FORCE would be
+# taken as new by every stage that reaches it twice.
 define write_key
-	@mkdir -p $(@D)
-	@( cd $(ROOT) && $(1) ) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else \
-	  echo "$(@F) inputs of $* changed:"; diff $@ $@.new 2>/dev/null | grep '^>' | head -5; mv $@.new $@; fi
+$(shell mkdir -p $(BUILD)/$(1)/keys && cd $(ROOT) && ( $(3) ) > $(BUILD)/$(1)/keys/$(2).new 2>/dev/null; \
+  if cmp -s $(BUILD)/$(1)/keys/$(2).new $(BUILD)/$(1)/keys/$(2); then rm $(BUILD)/$(1)/keys/$(2).new; \
+  else echo "$(2) inputs of $(1) changed" >&2; mv $(BUILD)/$(1)/keys/$(2).new $(BUILD)/$(1)/keys/$(2); fi)
 endef
 
-.PRECIOUS: $(BUILD)/%/keys/synth $(BUILD)/%/keys/floorplan $(BUILD)/%/keys/place
 .PRECIOUS: $(BUILD)/%/synth.done $(BUILD)/%/floorplan.done
 .PRECIOUS: $(BUILD)/%/global_place.done $(BUILD)/%/place.done
+
+# The top reads the slice as a block, from an abstract and one Liberty model
+# per corner.
+views_sf_core := $(BUILD)/sf_slice/sf_slice.lef $(BUILD)/sf_slice/sf_slice_SS.lib \
+                 $(BUILD)/sf_slice/sf_slice_TT.lib $(BUILD)/sf_slice/sf_slice_FF.lib
+
+$(foreach level,sf_slice sf_core,\
+  $(call write_key,$(level),synth,sha1sum $(call rtl_files,$(level)) constraints/$(level)_func.sdc \
+    flow/scripts/parasitics.tcl $(wildcard flow/$(level)/synth*.tcl); \
+    $(call config_section,$(level),Design); $(call config_section,$(level),Synthesis)) \
+  $(call write_key,$(level),floorplan,sha1sum $(BUILD)/$(level)/keys/synth; \
+    sha1sum flow/$(level)/macros.tcl flow/$(level)/pins.tcl flow/$(level)/pdn.tcl \
+    $(wildcard flow/$(level)/fences.tcl) flow/scripts/fence_util.tcl flow/scripts/scan_replace.tcl \
+    flow/scripts/pin_util.tcl \
+    $(wildcard $(views_$(level))); $(call config_section,$(level),Floorplan)) \
+  $(call write_key,$(level),place,sha1sum $(BUILD)/$(level)/keys/floorplan; \
+    sha1sum flow/scripts/scan_stitch.tcl flow/scripts/post_global_place.tcl; \
+    $(call config_section,$(level),Placement)))
 
 # ============================================================================
 # Synthesis
 # ============================================================================
-
-$(BUILD)/%/keys/synth: FORCE
-	$(call write_key, sha1sum $(call rtl_files,$*) constraints/$*_func.sdc \
-	  flow/scripts/parasitics.tcl $(wildcard flow/$*/synth*.tcl); \
-	  $(call config_section,$*,Design); $(call config_section,$*,Synthesis))
 
 $(BUILD)/%/synth.done: $(BUILD)/%/keys/synth
 	@mkdir -p $(BUILD)/$*/logs
@@ -57,12 +70,6 @@ $(BUILD)/%/synth.done: $(BUILD)/%/keys/synth
 # The netlist becomes a database here, because the top needs the slice views
 # for that and its synthesis must not wait for them.
 
-$(BUILD)/%/keys/floorplan: $(BUILD)/%/keys/synth FORCE
-	$(call write_key, sha1sum $(BUILD)/$*/keys/synth; \
-	  sha1sum flow/$*/macros.tcl flow/$*/pins.tcl flow/$*/pdn.tcl \
-	  flow/scripts/scan_replace.tcl flow/scripts/pin_util.tcl $(views_$*); \
-	  $(call config_section,$*,Floorplan))
-
 $(BUILD)/%/floorplan.done: $(BUILD)/%/keys/floorplan $(BUILD)/%/synth.done
 	$(call orfs,$*) do-1_synth do-floorplan > $(BUILD)/$*/logs/floorplan.log 2>&1
 	cp $(call results,$*)/2_floorplan.odb $(BUILD)/$*/floorplan.odb
@@ -71,10 +78,6 @@ $(BUILD)/%/floorplan.done: $(BUILD)/%/keys/floorplan $(BUILD)/%/synth.done
 # ============================================================================
 # Placement
 # ============================================================================
-
-$(BUILD)/%/keys/place: $(BUILD)/%/keys/floorplan FORCE
-	$(call write_key, sha1sum $(BUILD)/$*/keys/floorplan; sha1sum flow/scripts/scan_stitch.tcl flow/scripts/post_global_place.tcl; \
-	  $(call config_section,$*,Placement))
 
 $(BUILD)/%/global_place.done: $(BUILD)/%/keys/place $(BUILD)/%/floorplan.done
 	$(call orfs,$*) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
@@ -92,14 +95,12 @@ $(BUILD)/%/place.done: $(BUILD)/%/global_place.done
 # Slice views for the top
 # ============================================================================
 
-# The top reads the slice as a block, from an abstract of its placed database
-# and one Liberty model per corner, each written in a session of its own. The
-# globally placed slice has its final outline and pins, so the top can start
-# from it while the slice is repaired.
-views_sf_core := $(BUILD)/sf_slice/sf_slice.lef $(BUILD)/sf_slice/sf_slice_SS.lib \
-                 $(BUILD)/sf_slice/sf_slice_TT.lib $(BUILD)/sf_slice/sf_slice_FF.lib
-
-$(BUILD)/sf_core/keys/floorplan: $(BUILD)/sf_slice/views.done
+# The globally placed slice has its final outline and pins, so the top can
+# start from it while the slice is repaired. Every pin of the slice is
+# registered inside, so repair moves its models little. Each corner's model is
+# written in a session of its own, because with several corners loaded the
+# fast model takes the slow clock-to-output.
+$(BUILD)/sf_core/floorplan.done: $(BUILD)/sf_slice/views.done
 
 $(BUILD)/sf_slice/views.done: $(BUILD)/sf_slice/global_place.done flow/scripts/write_views.tcl
 	for corner in slow typical fast; do \
@@ -146,8 +147,8 @@ check-floorplan:
 check-floorplan-core:
 	$(MAKE) --no-print-directory check-floorplan CHECK_LEVEL=sf_core
 
-# The check must reject a slice with a turned SRAM, a pin in the wrong column
-# and a plain flop, each for its own reason.
+# The check must reject a slice with a turned SRAM, a pin in the wrong column,
+# a plain flop and a cell store flop out of its channel, each for its own reason.
 check-floorplan-fails:
 	@mkdir -p $(BUILD)/sf_slice/logs
 	$(call orfs,sf_slice) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl \
@@ -157,17 +158,34 @@ check-floorplan-fails:
 	grep '^FAIL macro orientation' $(BUILD)/sf_slice/logs/check_floorplan_fails.log
 	grep '^FAIL pins in port columns' $(BUILD)/sf_slice/logs/check_floorplan_fails.log
 	grep '^FAIL every flop a scan flop' $(BUILD)/sf_slice/logs/check_floorplan_fails.log
+	grep '^FAIL cell stores in their channels' $(BUILD)/sf_slice/logs/check_floorplan_fails.log
 
 # ============================================================================
 # Reports
 # ============================================================================
 
 # Timing, area and global-route congestion of the placed and repaired level
+$(BUILD)/%/reports/place.rpt: $(BUILD)/%/place.done flow/scripts/report_place.tcl
+	@mkdir -p $(@D)
+	rm -f $(@D)/congestion.rpt
+	touch $(@D)/congestion.rpt
+	$(call orfs,$*) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_place.tcl \
+	  REPORT_DB=3_6_place_repair_timing.odb REPORT_SDC=3_place.sdc \
+	  REPORT_FILE=$@.new REPORT_CONGESTION=$(@D)/congestion.rpt RUN_LOG_NAME_STEM=report_place \
+	  > $(BUILD)/$*/logs/report_place.log 2>&1
+	sed -n '/Final congestion report/,/^Total/p' $(BUILD)/$*/logs/report_place.log > $(@D)/route_layers.rpt
+	grep -q '^Total' $(@D)/route_layers.rpt
+	mv $@.new $@
+
+# Pictures of cells and macros, and of the congested routing cells over them
+$(BUILD)/%/reports/placed.png: $(BUILD)/%/reports/place.rpt flow/scripts/layout_boxes.tcl flow/scripts/draw_layout.py
+	$(call orfs,$*) run RUN_SCRIPT=$(ROOT)/flow/scripts/layout_boxes.tcl \
+	  LAYOUT_DB=$(call results,$*)/3_6_place_repair_timing.odb LAYOUT_BOXES=$(@D)/place.boxes \
+	  RUN_LOG_NAME_STEM=layout_boxes > $(BUILD)/$*/logs/layout_boxes.log 2>&1
+	$(PYTHON_EXE) flow/scripts/draw_layout.py $(@D)/place.boxes $@ 1600
+	$(PYTHON_EXE) flow/scripts/draw_layout.py $(@D)/place.boxes $(@D)/congestion.png 1600 $(@D)/congestion.rpt
+
 .PHONY: report-slice report-core
-report-slice report-core: report-%: $(BUILD)/sf_%/place.done
-	@mkdir -p $(BUILD)/sf_$*/reports
-	$(call orfs,sf_$*) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_place.tcl \
-	  REPORT_DB=3_6_place_repair_timing.odb REPORT_SDC=3_place.sdc REPORT_ROUTE=1 \
-	  REPORT_FILE=$(BUILD)/sf_$*/reports/place.rpt RUN_LOG_NAME_STEM=report_place \
-	  > $(BUILD)/sf_$*/logs/report_place.log 2>&1
-	head -6 $(BUILD)/sf_$*/reports/place.rpt
+report-slice report-core: report-%: $(BUILD)/sf_%/reports/placed.png
+	cat $(BUILD)/sf_$*/reports/place.rpt | sed -n '1,7p'
+	tail -3 $(BUILD)/sf_$*/reports/route_layers.rpt

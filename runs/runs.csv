@@ -10,3 +10,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 03d,sf_slice,global placement,,,,7.5 % tiles (RUDY),,8186,03_slice_floorplan.rst
 04,sf_slice,timing repair after placement,0.008,0.000,ideal clock,2725 congested gcells,,8279,04_slice_placement.rst
 05,sf_core,global placement,,,,71.8 % tiles (RUDY),,76851,05_top_placement.rst
+06,sf_slice,global placement,,,,,,,06_slice_fences.rst
+07,sf_slice,global route after repair,-0.279,-3.436,ideal clock,9125 congested gcells,,8441,07_slice_repaired.rst
+08,sf_core,global placement,,,,,,76805,08_top_chains.rst
+09,sf_core,global placement (failed),,,,,,,09_top_port_fences.rst
+10,sf_core,global placement,-0.243,-17.877,ideal clock,13811 congested gcells (unlegalized),,76805,10_top_repair.rst

@@ -50,7 +50,7 @@ proc center_in { inst box } {
 set limits [dict create \
   sf_slice [dict create utilization {0.44 0.56} layer M6 supply_layer M6 chains 4 \
                         chain_length 2500] \
-  sf_core  [dict create utilization {0.30 0.60} band 0.55 layer M7 supply_layer M9 chains 4 \
+  sf_core  [dict create utilization {0.30 0.60} band 0.55 layer M7 supply_layer M9 chains 5 \
                         chain_length 2500]]
 if { ![dict exists $limits $level] } {
   puts "FAIL level: no floorplan targets for $level"
@@ -162,6 +162,30 @@ if { $level == "sf_slice" } {
     }
   }
   verdict "SRAM pin edges and north alignment" $problems
+}
+
+# Cell stores and stage 1 SE of group g between SRAMs 2g and 2g+1
+if { $level == "sf_slice" } {
+  set rams [dict create]
+  foreach inst $macros {
+    regexp {\[(\d+)} [$inst getName] -> index
+    dict set rams $index [$inst getBBox]
+  }
+  set problems {}
+  foreach inst $cells {
+    set name [string map {\\ {}} [$inst getName]]
+    if { [regexp {^g_store\[(\d+)\]\.} $name -> sram] } {
+      set group [expr { $sram / 2 }]
+    } elseif { ![regexp {^u_network\.g_stage1\[(\d+)\]\.} $name -> group] } {
+      continue
+    }
+    set west [dict get $rams [expr { 2 * $group }]]
+    set east [dict get $rams [expr { 2 * $group + 1 }]]
+    if { ![center_in $inst [list [$west xMax] [$core yMin] [$east xMin] [$core yMax]]] } {
+      lappend problems "$name outside channel $group"
+    }
+  }
+  verdict "cell stores in their channels" $problems
 }
 
 # No row within the halo of a macro or partition, and no cell on one

@@ -4,7 +4,6 @@
 
 set block [ord::get_db_block]
 set chain_ids $::env(SF_SCAN_CHAINS)
-set bin_width [ord::microns_to_dbu 2.16]
 
 # Placed scan flops
 set flops {}
@@ -21,24 +20,21 @@ set total [llength $flops]
 if { $total == 0 } {
   utl::error FLW 911 "No scan flops to stitch."
 }
-set flops [lsort -integer -index 1 $flops]
+set flops [lsort -integer -decreasing -index 2 $flops]
 
+# Chain k takes the k-th strip from the north, with an equal share of flops.
+# It runs east along the north half of its strip and back west along the
+# south half, so that both of its ends lie at the west edge with the scan pins.
 set chain_count [llength $chain_ids]
 for { set k 0 } { $k < $chain_count } { incr k } {
   set id [lindex $chain_ids $k]
   set first [expr { $k * $total / $chain_count }]
   set last  [expr { ($k + 1) * $total / $chain_count - 1 }]
-
-  # Serpentine order in columns of one bin width
-  set members {}
-  foreach flop [lrange $flops $first $last] {
-    lassign $flop inst x y
-    set column [expr { $x / $bin_width }]
-    set rank [expr { $column % 2 ? -$y : $y }]
-    lappend members [list $inst $column $rank]
-  }
-  set members [lsort -integer -index 2 $members]
-  set members [lsort -integer -index 1 $members]
+  set strip [lrange $flops $first $last]
+  set half  [expr { [llength $strip] / 2 }]
+  set out   [lsort -integer -increasing -index 1 [lrange $strip 0 [expr { $half - 1 }]]]
+  set back  [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+  set members [concat $out $back]
 
   # Chain input, behind the port buffer if there is one
   set scan_in [$block findBTerm "scan_in\[$id\]"]

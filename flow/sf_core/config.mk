@@ -86,4 +86,4 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
-export SF_SCAN_CHAINS         = 0 1 2 3
+export SF_SCAN_CHAINS         = 0 1 2 3 4

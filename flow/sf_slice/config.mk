@@ -48,7 +48,11 @@ export ABC_AREA           = 0
 # multiple of the M4 pitch, so the west pins stay on the top's M4 tracks. The
 # core stands 0.432 um (9 M5 pitches, 8 sites) in from the west and east
 # edges, so that no rail reaches the die edge and becomes an M1 or M2 pin.
-export SF_CHANNEL_WIDTH = 25.92
+#
+# A channel holds the cell stores and stage 1 SE of one group, about 615 um2
+# of cells. At 42.336 um it has 1,069 um2 inside the halos, so the group's
+# fence starts at 58 % and leaves room for repair.
+export SF_CHANNEL_WIDTH = 42.336
 export SF_WEST_MARGIN   = 3.24
 export DIE_AREA         = 0     0    642.384 26.208
 export CORE_AREA        = 0.432 0.27 641.952 26.19

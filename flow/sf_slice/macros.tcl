@@ -53,3 +53,5 @@ for { set group 0 } { $group < 4 } { incr group } {
   place_macro -macro_name [[dict get $srams [expr { 2 * $group + 1 }]] getName] \
     -location [list $east_x $y] -orientation R0
 }
+
+source $::env(PROJECT_ROOT)/flow/sf_slice/fences.tcl

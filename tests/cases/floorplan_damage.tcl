@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan_damage.tcl  Slice with a turned SRAM, stray pin and plain flop
+# floorplan_damage.tcl  Slice with four floorplan and scan faults
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -21,3 +21,12 @@ place_pin -pin_name {wr_valid[3]} -layer M5 -force_to_die_boundary \
 
 # A plain flop beside the scan flops
 odb::dbInst_create $block [$db findMaster DFFHQNx1_ASAP7_75t_R] plain_flop
+
+# A cell store flop of group 1 moved to the middle of the band
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if { [string match {g_store\[3\]*} $name] && [string match SDFH* [[$inst getMaster] getName]] } {
+    $inst setLocation [expr { [[$block getDieArea] xMax] / 2 }] [[$inst getBBox] yMin]
+    break
+  }
+}
