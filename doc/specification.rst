@@ -195,15 +195,21 @@ slices do, so both freeze while dispatch is disabled.
 ----------------
 
 When the lock mirror expires, the packet ends and three things happen in the
-same decision. The packet that is open at the ingress of that input is closed,
-whichever packet it is. The timeout is flagged (TIMEOUT). The priority is
-marked for discard.
+same decision. If the packet that is open at the ingress of that input is the
+aborted one, it is closed there. A later packet that has opened at the
+ingress after the aborted packet's last cell arrived is left open. The timeout
+is flagged (TIMEOUT). The priority is marked for discard.
 
 A continuation at the head of a marked priority is discarded in the aborting
 decision itself. After that, every decision of the input discards at most one
 continuation, from the highest marked priority. A discarded cell frees its
-buffer and returns a credit, but it is not counted in DROPS. The mark clears
-only when the head of that priority is a first cell. It must survive an empty
+buffer at the end of cycle 16 of the slot, like a retired one, because the
+slice may still read it until then. It returns a credit, but it is not
+counted in DROPS. The mark clears when the head of that priority is a first
+cell, or when a first cell of that priority is dispatched. A priority whose
+continuation is discarded in a decision takes part in the choice from the
+next decision on, so a first cell that comes up behind the discarded cell
+leaves one slot later. It must survive an empty
 queue, because a continuation accepted just before the abort can still be on
 its way to eligibility, and it would otherwise block the queue for good.
 
@@ -1058,8 +1064,40 @@ low and the error is flagged. With ``+fault=src`` it must fail.
 15.3 Protocol Models
 --------------------
 
-Murphi models of the link protocol and of the decision pipeline are being
-written. They will run outside CI.
+Two Murphi models run with ``make model``, outside CI. Each finishes within
+five minutes.
+
+The message model (``model/murphi/sf_messages.m``) has two inputs, two
+outputs, two priorities, two buffers per input, packets of one and two cells
+and a lock limit of 2. It checks that a locked output passes only its owner's
+continuations, that cells of one input and priority leave in order, that no
+accepted cell is lost or duplicated except by a specified abort, that credits
+never exceed buffers, and that traffic always drains. It takes slots as single
+steps and leaves out timing inside a slot, slice disagreement, link errors and
+truncated cells, reset and ``ing_ready``, the credit queue, the eligibility
+delay and stages 1 and 2. A loss at stage 3 against other ports and the winner
+of a tie are free choices in every slot. The deadlock check stops new traffic
+and reports a step that changes nothing, so a cycle of changing states without
+new cells would not be caught.
+
+The pipeline model (``model/murphi/sf_pipeline.m``) follows one output and one
+priority cycle by cycle, with two inputs sharing one SRAM, two slices of which
+one may drop or swap its stage 4 grant, and all four rotation phase offsets.
+It checks that the slices never differ in lock state, that a read never uses
+another slot's buffer, that a buffer is never freed before its last read, and
+that the decision of slot N+1 sees the acknowledge of slot N. It leaves out
+stages 1 to 3, the write side with its eligibility delay, credits, ingress
+checks other than the close on abort, reset and faults on the acknowledge path.
+
+The models showed four faults in the rules as first written, and each is fixed
+in this specification and has a directed case in ``test=timeout`` or
+``test=sos_phase``. An abort closed whichever packet was open at the ingress,
+so a following packet lost its continuations (section 3.3). The discard mark
+outlived its packet and discarded the next packet's continuation. A discarded
+buffer was freed in the decision while the slice still read it until cycle 16.
+A slot boundary without ``slot_start`` must not restart the slice's held
+capture. The models also settle that the slot which confirms a first cell does
+not count toward the lock timer, in the slice and in the mirror alike.
 
 15.4 Results
 ------------

@@ -789,7 +789,10 @@ module sf_ref_model
   // Dispatch decision (cycle 13)
   // ==========================================================================
 
+  // A packet whose last cell has already arrived is closed at the ingress,
+  // and a later packet may be open there. The abort leaves that one alone.
   function automatic void abort_packet(int p, longint d);
+    logic closes;
     prog[p] = 1'b0;
     err[E_TIMEOUT] = 1'b1;
     discard[p][prog_prio[p]] = 1'b1;
@@ -798,15 +801,15 @@ module sf_ref_model
     if (!lock_expired[prog_dest[p]] || lock_owner[prog_dest[p]] != 4'(p)) begin
       fail($sformatf("model: mirror of input %0d and lock of output %0d disagree", p, prog_dest[p]));
     end
-    if (open_pkt[p] && open_serial[p] != prog_serial[p]) begin
-      unclear($sformatf("port %0d: timeout while a later packet is open at the ingress", p));
+    closes = open_pkt[p] && open_serial[p] == prog_serial[p];
+    if (closes) begin
+      open_pkt[p] = 1'b0;
     end
-    open_pkt[p] = 1'b0;
     if (in_cell[p]) begin
       if (d - cell_soc[cur_cell[p]] <= MARGIN || BEATS - 1 - cur_beat[p] <= MARGIN) begin
         unclear($sformatf("port %0d: lock timeout next to a cell boundary", p));
       end
-      if (cur_reason[p] == R_NONE && !t_first(cell_tag[cur_cell[p]])) begin
+      if (closes && cur_reason[p] == R_NONE && !t_first(cell_tag[cur_cell[p]])) begin
         cur_hit[p] = 1'b1;
       end
     end else if (d - last_end[p] <= MARGIN) begin
@@ -864,8 +867,15 @@ module sf_ref_model
     end
   endfunction
 
+  // A first cell at the head ends the discard, also when it comes up behind
+  // the cell just discarded. That priority takes part in the choice only from
+  // the next decision. A continuation dispatched in this slot is read until
+  // cycle 16, so its buffer is freed no earlier than that.
+  logic [3:0] just_discarded [PORTS];
+
   function automatic void discard_heads(int p, longint d);
-    int h;
+    int     h;
+    longint earliest;
     for (int q = 0; q < 4; q++) begin
       if (discard[p][q] && prio_q[p][q].size() > 0) begin
         h = prio_q[p][q][0];
@@ -873,12 +883,14 @@ module sf_ref_model
           discard[p][q] = 1'b0;
         end else begin
           void'(prio_q[p][q].pop_front());
+          just_discarded[p][q] = 1'b1;
           fate[cell_id[h]] = F_DROPPED;
-          release_buffer(p, d + 1, d + 24);
+          earliest = (cur_started && dsp[p] == h) ? cur_c0 + 17 : d + 1;
+          release_buffer(p, earliest, d + 24);
           cell_live[h] = 1'b0;
           stat_discards++;
           if (prio_q[p][q].size() > 0 && t_first(cell_tag[prio_q[p][q][0]])) begin
-            unclear($sformatf("port %0d: first cell reaches the head in the decision that discards", p));
+            discard[p][q] = 1'b0;
           end
         end
       end
@@ -887,14 +899,14 @@ module sf_ref_model
 
   function automatic int choose(int p);
     int h;
-    if (prog[p] && prio_q[p][prog_prio[p]].size() > 0) begin
+    if (prog[p] && prio_q[p][prog_prio[p]].size() > 0 && !just_discarded[p][prog_prio[p]]) begin
       h = prio_q[p][prog_prio[p]][0];
       if (!t_first(cell_tag[h])) begin
         return h;
       end
     end
     for (int q = 3; q >= 0; q--) begin
-      if (prio_q[p][q].size() > 0) begin
+      if (prio_q[p][q].size() > 0 && !just_discarded[p][q]) begin
         h = prio_q[p][q][0];
         if (t_first(cell_tag[h]) && (t_last(cell_tag[h]) || !prog[p])) begin
           return h;
@@ -914,6 +926,7 @@ module sf_ref_model
       end
     end
     for (int p = 0; p < PORTS; p++) begin
+      just_discarded[p] = '0;
       promote(p, d);
       discard_heads(p, d);
     end

@@ -93,6 +93,10 @@ module sf_queue_ctrl
   logic                    packet_open;
   logic [1:0]              packet_prio;
   logic [3:0]              packet_dest;
+  logic [BUF_BITS-1:0]     packet_buffer;
+  logic                    packet_started;
+  logic                    packet_close;
+  logic                    start_confirm;
 
   logic [QUEUE_DEPTH-1:0]  free_map;
   logic [QUEUE_DEPTH-1:0]  free_set;
@@ -165,8 +169,11 @@ module sf_queue_ctrl
   assign truncate  = cell_active & ~more_beat;
   assign cell_end  = more_beat & cell_active & (cell_count == 4'd15);
 
-  // A timeout abort from the lock mirror closes the open packet in this cycle.
-  assign open_now = packet_open & ~lock_abort;
+  // A timeout abort closes the open packet only if that packet is the one the
+  // mirror aborted. A later packet that opened after the aborted one closed at
+  // the ingress is left open.
+  assign packet_close = lock_abort & packet_started;
+  assign open_now     = packet_open & ~packet_close;
 
   // ---------------------------------------------------------------------------
   // Checks at the first beat
@@ -243,7 +250,7 @@ module sf_queue_ctrl
       packet_prio <= 2'd0;
       packet_dest <= 4'd0;
     end else begin
-      if (lock_abort) begin
+      if (packet_close) begin
         packet_open <= 1'b0;
       end
       if (commit & cell_tag[TAG_FIRST] & ~cell_tag[TAG_LAST]) begin
@@ -254,6 +261,24 @@ module sf_queue_ctrl
       if (commit & ~cell_tag[TAG_FIRST] & cell_tag[TAG_LAST]) begin
         packet_open <= 1'b0;
       end
+    end
+  end
+
+  // The buffer of the opening cell stays allocated until that cell is
+  // confirmed, so a match at the confirmation names this packet and no other.
+  always_ff @(posedge clk) begin
+    if (commit & cell_tag[TAG_FIRST] & ~cell_tag[TAG_LAST]) begin
+      packet_buffer <= cell_buffer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      packet_started <= 1'b0;
+    end else if (commit & cell_tag[TAG_FIRST] & ~cell_tag[TAG_LAST]) begin
+      packet_started <= 1'b0;
+    end else if (start_confirm & packet_open & (packet_buffer == dsp_buf)) begin
+      packet_started <= 1'b1;
     end
   end
 
@@ -676,9 +701,11 @@ module sf_queue_ctrl
       packet_timer   <= 8'd0;
       lock_abort     <= 1'b0;
       ack_mismatch   <= 1'b0;
+      start_confirm  <= 1'b0;
     end else begin
-      lock_abort   <= tick13 & abort_now;
-      ack_mismatch <= tick13 & live & ack_any & ~ack_all;
+      lock_abort    <= tick13 & abort_now;
+      ack_mismatch  <= tick13 & live & ack_any & ~ack_all;
+      start_confirm <= tick13 & packet_start;
 
       if (tick13) begin
         decision_valid <= choice_valid;

@@ -31,8 +31,9 @@ module sf_core_tb;
   localparam int E_PERM       = 10;
   localparam int E_AHB        = 12;
 
-  localparam int PATTERN_RANDOM = 0;
-  localparam int PATTERN_ROTATE = 1;
+  localparam int PATTERN_RANDOM   = 0;
+  localparam int PATTERN_ROTATE   = 1;
+  localparam int PATTERN_IDENTITY = 2;
 
   localparam int SKIP_CREDIT  = 1;
   localparam int IGNORE_READY = 2;
@@ -274,6 +275,50 @@ module sf_core_tb;
   end
 
   // ==========================================================================
+  // Egress beats and credit pulses
+  // ==========================================================================
+
+  int     egress_beats [PORTS];
+  longint credit_at    [PORTS][$];
+
+  initial begin
+    for (int o = 0; o < PORTS; o++) begin
+      egress_beats[o] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (egr_valid[p]) begin
+        egress_beats[p]++;
+      end
+      if (ing_credit[p] && ing_ready[p]) begin
+        credit_at[p].push_back(cycle);
+      end
+    end
+  end
+
+  function automatic int credits_between(int p, longint from, longint to);
+    int count;
+    count = 0;
+    foreach (credit_at[p][i]) begin
+      if (credit_at[p][i] >= from && credit_at[p][i] <= to) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int all_egress_beats();
+    int total;
+    total = 0;
+    for (int o = 0; o < PORTS; o++) begin
+      total += egress_beats[o];
+    end
+    return total;
+  endfunction
+
+  // ==========================================================================
   // Periodic start of slot on the aligned phase
   // ==========================================================================
 
@@ -396,7 +441,9 @@ module sf_core_tb;
   function automatic logic [63:0] table_entry(int entry, int pattern);
     logic [63:0] word;
     for (int b = 0; b < 8; b++) begin
-      if (pattern == PATTERN_ROTATE) begin
+      if (pattern == PATTERN_IDENTITY) begin
+        word[8*b +: 8] = 8'hE4;
+      end else if (pattern == PATTERN_ROTATE) begin
         if (b < 4) begin
           word[8*b +: 8] = 8'hE4;
         end else begin
@@ -1115,6 +1162,73 @@ module sf_core_tb;
     end
   endtask
 
+  // Dispatch is turned off in the slot that carries a one-cell packet of
+  // input 0 and the first cell of a packet of input 1. The slot boundaries
+  // that follow have no slot_start, so nothing may be sent again, and the
+  // packet must outlast a lock limit of two slots.
+  task automatic disable_after_dispatch();
+    longint slot_c0;
+    longint restart;
+    int     first_id;
+    int     beats;
+    int     output_beats;
+    int     cells [$];
+    logic [31:0] data;
+
+    reg_write(A_LOCK, 32'd2);
+    start_dispatch(1'b0, 1);
+    slot_c0  = u_model.align_cycle + 20 + 16*3;
+    first_id = u_partner.next_id;
+    u_partner.push_cell(0, random_tag(3, 0, 1'b1, 1'b1), slot_c0 - 35);
+    u_partner.push_cell(1, random_tag(7, 2, 1'b1, 1'b0), slot_c0 - 35);
+    u_partner.push_cell(1, random_tag(7, 2, 1'b0, 1'b0), slot_c0 + 40);
+    u_partner.push_cell(1, random_tag(7, 2, 1'b0, 1'b1), slot_c0 + 40);
+
+    // Enable off in cycle 2 of slot N
+    wait_until(slot_c0 + 2);
+    output_beats = egress_beats[3];
+    check(u_model.dsp[0] >= 0 && u_model.dsp[1] >= 0, "inputs 0 and 1 have no cell in slot N");
+    reg_write(A_CTRL, 32'h0);
+    while (u_model.aligned) begin
+      tick(1);
+    end
+
+    // Three slots without slot_start
+    wait_until(slot_c0 + 30);
+    beats = all_egress_beats();
+    wait_until(slot_c0 + 16*4);
+    reg_expect(A_ERR, 32'h0000_1FFF, 32'h0, "ERR with dispatch off");
+    start_dispatch(1'b0, 2);
+    restart = u_model.align_cycle;
+    wait_until(restart + 34);
+    check(all_egress_beats() == beats,
+          $sformatf("%0d egress beats with dispatch off", all_egress_beats() - beats));
+    check(egress_beats[3] - output_beats == BEATS,
+          $sformatf("%0d beats on output 3 for one cell", egress_beats[3] - output_beats));
+    for (int p = 0; p < PORTS; p++) begin
+      check(credits_between(p, slot_c0 + 25, restart + 36) == 0,
+            $sformatf("credit on input %0d with dispatch off", p));
+    end
+
+    drain(3000);
+    settle_and_check("dispatch off after a dispatch");
+    sent_on(0, first_id, cells);
+    check(cells.size() == 1, "input 0 did not send one cell");
+    if (cells.size() == 1) begin
+      expect_delivery(cells[0], slot_c0 + 14, "one-cell packet of input 0");
+    end
+    sent_on(1, first_id, cells);
+    check(cells.size() == 3, "input 1 did not send three cells");
+    if (cells.size() == 3) begin
+      expect_delivery(cells[0], slot_c0 + 14, "first cell of input 1");
+      expect_delivery(cells[1], restart + 20 + 14, "continuation of input 1");
+      expect_delivery(cells[2], restart + 36 + 14, "last cell of input 1");
+    end
+    reg_expect(A_ERR, 32'h0000_1FFF, 32'h0, "ERR after the restart");
+    reg_write(A_LOCK, 32'd8);
+    stop_dispatch();
+  endtask
+
   task automatic run_enable();
     longint aligned_at;
     watchdog = 24000;
@@ -1145,6 +1259,9 @@ module sf_core_tb;
         clear_errors();
       end
     end
+
+    // Slot boundaries without slot_start
+    disable_after_dispatch();
 
     // Dispatch off for longer than the lock limit inside a packet
     start_dispatch(1'b0, 1);
@@ -1368,17 +1485,182 @@ module sf_core_tb;
   endtask
 
   // ==========================================================================
+  // Aborts next to later packets of the same input
+  // ==========================================================================
+
+  function automatic void sent_on(int p, int first_id, ref int ids [$]);
+    ids.delete();
+    for (int id = first_id; id < u_partner.next_id; id++) begin
+      if (u_partner.sent_port[id] == p) begin
+        ids.push_back(id);
+      end
+    end
+  endfunction
+
+  function automatic void expect_soc(int id, longint at, string name);
+    check(u_partner.sent_cycle[id] == at,
+          $sformatf("%s started at cycle %0d, planned for %0d", name, u_partner.sent_cycle[id], at));
+  endfunction
+
+  function automatic void expect_delivery(int id, longint at, string name);
+    if (!delivered.exists(id)) begin
+      fail($sformatf("%s (cell %0d) was not delivered", name, id));
+    end else begin
+      check(delivered_at[id] == at,
+            $sformatf("%s left at cycle %0d, expected %0d", name, delivered_at[id], at));
+    end
+  endfunction
+
+  function automatic void expect_discard(int id, string name);
+    check(u_model.fate_of(id) == "D" && !delivered.exists(id),
+          $sformatf("%s (cell %0d) was not discarded", name, id));
+  endfunction
+
+  // Input 4 sends C and input 0 sends A then B, all at full link rate. The
+  // table is identity with zero offsets, so inputs 0 and 4 meet at stage 3
+  // element 0, except in split_slot, whose entry moves input 4 to element 1.
+  // C's continuations beat A-cont in the next two slots, and with a limit of
+  // two A times out in the slot that dispatched A-cont. B-first reaches the
+  // head in that decision, takes part from the next one, and B must pass whole.
+  task automatic abort_with_first_behind(int split_slot);
+    longint slot0;
+    longint first_end;
+    longint abort_c0;
+    int     first_id;
+    int     aborts;
+    int     discards;
+    int     drops;
+    int     cell_a [$];
+    int     cell_c [$];
+    logic [31:0] data;
+
+    slot0     = u_model.align_cycle + 20;
+    abort_c0  = slot0 + 16*(split_slot + 2);
+    first_end = slot0 + 16*(split_slot - 2) - 4;
+    first_id  = u_partner.next_id;
+    aborts    = u_model.stat_aborts;
+    discards  = u_model.stat_discards;
+    reg_read(A_DROPS, data);
+    drops     = int'(data[15:0]);
+    check(u_model.slots_started == 0, "the split slot is not counted from the first slot");
+
+    for (int c = 0; c < 4; c++) begin
+      u_partner.push_cell(4, make_tag(2, 3, c == 0, c == 3), first_end - 15);
+    end
+    for (int c = 0; c < 4; c++) begin
+      u_partner.push_cell(0, make_tag(1, 1, c % 2 == 0, c % 2 == 1), first_end + 1);
+    end
+    drain(3000);
+    settle_and_check("abort with a first cell behind");
+    sent_on(0, first_id, cell_a);
+    sent_on(4, first_id, cell_c);
+    check(cell_a.size() == 4 && cell_c.size() == 4, "inputs 0 and 4 did not send four cells each");
+    if (cell_a.size() == 4 && cell_c.size() == 4) begin
+
+      // Stimulus as planned
+      expect_soc(cell_c[0], first_end - 15, "C-first");
+      expect_soc(cell_a[0], first_end + 1, "A-first");
+
+      // C on every slot, A-first in the split slot, B two slots after the abort
+      for (int c = 0; c < 4; c++) begin
+        expect_delivery(cell_c[c], slot0 + 16*(split_slot - 1 + c) + 14, $sformatf("cell %0d of C", c));
+      end
+      expect_delivery(cell_a[0], slot0 + 16*split_slot + 14, "A-first");
+      expect_discard(cell_a[1], "A-cont");
+      expect_delivery(cell_a[2], abort_c0 + 32 + 14, "B-first");
+      expect_delivery(cell_a[3], abort_c0 + 48 + 14, "B-cont");
+      check(u_model.stat_aborts - aborts == 1 && u_model.stat_discards - discards == 1,
+            $sformatf("%0d aborts and %0d discards, expected one each",
+                      u_model.stat_aborts - aborts, u_model.stat_discards - discards));
+
+      // A-cont is read to cycle 16 of the abort slot, so its credit comes later
+      check(credits_between(0, abort_c0 - 7, abort_c0 + 16) == 0,
+            "credit of input 0 before the end of the slot that dispatched A-cont");
+      check(credits_between(0, abort_c0 + 17, abort_c0 + 32 + 25) == 2,
+            $sformatf("%0d credits of input 0 for A-cont and B-first, expected 2",
+                      credits_between(0, abort_c0 + 17, abort_c0 + 32 + 25)));
+    end
+    reg_expect(A_ERR, 32'h0000_1FFF, 32'(1 << E_TIMEOUT), "ERR after the abort with a first cell behind");
+    reg_expect(A_DROPS, 32'h0000_FFFF, 32'(drops), "DROPS after the abort with a first cell behind");
+    clear_errors();
+  endtask
+
+  // A's last cell arrives before A times out, so A is closed at the ingress
+  // and B is open there at the abort, with B-cont on the link.
+  task automatic abort_after_ingress_close();
+    longint slot_c0;
+    int     first_id;
+    int     aborts;
+    int     discards;
+    int     drops;
+    int     cell_a [$];
+    logic [31:0] data;
+
+    reg_write(A_LOCK, 32'd1);
+    reg_read(A_DROPS, data);
+    drops    = int'(data[15:0]);
+    aborts   = u_model.stat_aborts;
+    discards = u_model.stat_discards;
+    first_id = u_partner.next_id;
+    slot_c0  = u_model.cur_c0 + 16*5;
+
+    // A-first in slot N, A-cont ends in cycle 6 of slot N, B back to back
+    u_partner.push_cell(0, make_tag(5, 1, 1'b1, 1'b0), slot_c0 - 35);
+    u_partner.push_cell(0, make_tag(5, 1, 1'b0, 1'b1), slot_c0 - 9);
+    u_partner.push_cell(0, make_tag(9, 1, 1'b1, 1'b0), slot_c0 - 9);
+    u_partner.push_cell(0, make_tag(9, 1, 1'b0, 1'b1), slot_c0 - 9);
+    drain(3000);
+    settle_and_check("abort after the ingress closed");
+    sent_on(0, first_id, cell_a);
+    check(cell_a.size() == 4, "input 0 did not send four cells");
+    if (cell_a.size() == 4) begin
+      expect_soc(cell_a[0], slot_c0 - 35, "A-first");
+      expect_soc(cell_a[1], slot_c0 - 9, "A-cont");
+      expect_soc(cell_a[3], slot_c0 + 23, "B-cont");
+      expect_delivery(cell_a[0], slot_c0 + 14, "A-first");
+      expect_discard(cell_a[1], "A-cont");
+      expect_delivery(cell_a[2], slot_c0 + 48 + 14, "B-first");
+      expect_delivery(cell_a[3], slot_c0 + 64 + 14, "B-cont");
+      check(u_model.last_abort[0] == slot_c0 + 16 + 13, "A did not time out in the decision of slot N+1");
+      check(u_model.stat_aborts - aborts == 1 && u_model.stat_discards - discards == 1,
+            $sformatf("%0d aborts and %0d discards, expected one each",
+                      u_model.stat_aborts - aborts, u_model.stat_discards - discards));
+    end
+    reg_expect(A_ERR, 32'h0000_1FFF, 32'(1 << E_TIMEOUT), "ERR after the abort with B open");
+    reg_expect(A_DROPS, 32'h0000_FFFF, 32'(drops), "DROPS after the abort with B open");
+    clear_errors();
+  endtask
+
+  // ==========================================================================
   // Run: lock timeout against a late continuation
   // ==========================================================================
 
   task automatic run_timeout();
     longint abort_at;
     int     limit;
+    int     discards;
     limit = 8;
-    watchdog = 20000;
-    bring_up(PATTERN_RANDOM);
-    reg_write(A_LOCK, 32'(limit));
+    watchdog = 32000;
+
+    // Aborts with a later packet behind, on an identity table
+    bring_up(PATTERN_IDENTITY);
+    write_entry(6, 64'hE4E4_E4E4_E4E4_E1E4);
+    reg_write(A_LOCK, 32'd2);
     start_dispatch(1'b1, 3);
+    abort_with_first_behind(6);
+    abort_after_ingress_close();
+
+    // Random table from the next wrap on
+    fill_table(256, PATTERN_RANDOM);
+    while (u_model.slot_phase() != 4) begin
+      tick(1);
+    end
+    reg_write(A_CTRL, 32'h0000_0101);
+    while (u_model.stat_swaps < 2) begin
+      tick(1);
+    end
+    reg_write(A_LOCK, 32'(limit));
+    discards = u_model.stat_discards;
 
     // Resumed one slot before the timeout: the packet completes
     for (int c = 0; c < 3; c++) begin
@@ -1410,7 +1692,8 @@ module sf_core_tb;
     drain(3000);
     settle_and_check("resume around the timeout");
     check(u_model.err[E_TIMEOUT] && u_model.err[E_ORPHAN], "timeout or ORPHAN not reached");
-    check(u_model.stat_discards == 1, $sformatf("%0d queued continuations discarded, expected 1", u_model.stat_discards));
+    check(u_model.stat_discards - discards == 1,
+          $sformatf("%0d queued continuations discarded, expected 1", u_model.stat_discards - discards));
     check(delivered.exists(u_partner.next_id - 1), "first cell after the timeout was not delivered");
     clear_errors();
 
@@ -1428,7 +1711,8 @@ module sf_core_tb;
     u_partner.push_cell(5, random_tag(12, 2, 1'b1, 1'b1), abort_at + 5);
     drain(3000);
     settle_and_check("continuation at the head at the timeout");
-    check(u_model.stat_discards == 2, $sformatf("%0d queued continuations discarded, expected 2", u_model.stat_discards));
+    check(u_model.stat_discards - discards == 2,
+          $sformatf("%0d queued continuations discarded, expected 2", u_model.stat_discards - discards));
     check(delivered.exists(u_partner.next_id - 1), "first cell after the second timeout was not delivered");
     clear_errors();
 
