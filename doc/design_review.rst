@@ -33,7 +33,7 @@ The findings are listed below.
      - One slice loses a first cell to output 7 that the other three grant and lock. The cell is retried and refused by turns, and output 7 is lost to every input.
      - serious
      - The top returns the compared acknowledge (``ack_ok``). Slices change locks and timers only for confirmed grants, and arbitration holds no state.
-     - ``tests/sf_slice_r1_tb.sv``, which withholds ``ack_ok`` for a first cell to output 7 and then sends a first cell of another input there. The pipeline model is being written.
+     - ``tests/sf_slice_r1_tb.sv``, which withholds ``ack_ok`` for a first cell to output 7 and then sends a first cell of another input there. ``sf_pipeline.m`` passes under ``make model``.
      - passes
    * - R2
      - Three slices send input 2 to output 9 and one sends input 7. All raise valid and the egress beat mixes two cells.
@@ -87,7 +87,7 @@ The findings are listed below.
      - A lock times out while a continuation is received. The cell is refused at the unlocked output for good, or joins another input's packet.
      - serious
      - The lock checks its owner. The timeout closes the ingress packet and discards continuations at the head until a first cell.
-     - ``test=timeout``, with continuations queued, in flight and late. The message model is being written.
+     - ``test=timeout``, with continuations queued, in flight and late. ``sf_messages.m`` passes under ``make model``.
      - passes
    * - R11
      - The top mesh fed at a 50 um pitch drops 2.3 to 3.0 % against a 2.0 % share, while a slice drops about 0.2 %.
@@ -135,7 +135,7 @@ The findings are listed below.
      - Legal interleaved packets on one input fill the input's buffers, and the open packet is aborted.
      - serious
      - The cells of a packet follow one another on the link across all priorities. A first cell while a packet is open is dropped (FIRST_OPEN).
-     - ``test=packets`` (input 5), ``test=errors`` (input 11). The message model is being written.
+     - ``test=packets`` (input 5), ``test=errors`` (input 11). ``sf_messages.m`` passes under ``make model``.
      - passes
    * - S3
      - Initial credits arrive while the partner is still clearing its count, which then disagrees with the buffers.
@@ -153,7 +153,7 @@ The findings are listed below.
      - Lock timers run while dispatch is disabled, and a pause longer than ``lock_limit`` aborts every open packet.
      - serious
      - ``slot_start`` is withheld while dispatch is off, and the top's mirror timers advance on the same pulse.
-     - ``test=sos_phase``, 14 slots off with a lock limit of 8 inside a packet. The message model is being written.
+     - ``test=sos_phase``, 14 slots off with a lock limit of 8 inside a packet. ``sf_messages.m`` passes under ``make model``.
      - passes
 
 2 Covering Tests and Runs
@@ -165,6 +165,8 @@ design and bench, which pass at both levels. The two benches under ``tests/``
 run with ``make test`` and pass, and each fails as intended with its
 ``+fault`` option. The floorplan check runs in CI with ``make check-floorplan``
 and ``make check-floorplan-fails``, and passes on the placed slice. The Murphi
-models are being written. The scan shift simulation through every chain and
+models pass under ``make model``; their four findings on the rules are fixed in
+the specification (section 3.3) and run as directed cases in ``test=timeout``
+and ``test=sos_phase``. The scan shift simulation through every chain and
 the timing and IR-drop checks of ``signoff`` have not run, because the flow
 stops after placement.

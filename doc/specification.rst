@@ -1116,13 +1116,13 @@ Workload figures                             offered 40.00 %, accepted
 ``make test``, both unit benches             PASS, and each fault run fails as
                                              intended
 ``signoff`` mutants, ``sf_slice``            PASS
-``signoff`` mutants, ``sf_core``             first run 25 of 30 caught (all)
-                                             and 14 of 20 (control), tests for
-                                             the survivors being improved
+``signoff`` mutants, ``sf_core``             28 of 30 caught (all) and 18 of
+                                             20 (control), bench of commit
+                                             42a5766
 Floorplan check, placed slice                PASS, and the damaged slice of
                                              ``tests/cases/`` is rejected
-Floorplan check, placed top (run 05)         FAIL on four scan chains, not run
-                                             since the fifth chain was added
+Floorplan check, placed top (run 08)         PASS, 11 of 11, five chains of
+                                             2,349 flops
 ===========================================  ==================================
 
 The accepted load counts the cells delivered inside the measuring window, so
@@ -1134,5 +1134,6 @@ cells offered just before it can raise it slightly above the offered load.
 The testbench has not run on a netlist, so the loop has not been measured on
 the final netlist. The scan shift simulation through every chain, the
 four-state simulation of the control outputs after reset, coverage,
-equivalence, timing in both modes with extracted parasitics, static IR drop
-and the Murphi models have not run.
+equivalence, timing in both modes with extracted parasitics and static IR
+drop have not run. The mutant draw has not been repeated on the bench that
+holds the four Murphi cases.
