@@ -1116,9 +1116,8 @@ Workload figures                             offered 40.00 %, accepted
 ``make test``, both unit benches             PASS, and each fault run fails as
                                              intended
 ``signoff`` mutants, ``sf_slice``            PASS
-``signoff`` mutants, ``sf_core``             28 of 30 caught (all) and 18 of
-                                             20 (control), bench of commit
-                                             42a5766
+``signoff`` mutants, ``sf_core``             28 of 30 caught (all) and 17 of
+                                             20 (control), commit 2e2e80e
 Floorplan check, placed slice                PASS, and the damaged slice of
                                              ``tests/cases/`` is rejected
 Floorplan check, placed top (run 08)         PASS, 11 of 11, five chains of
@@ -1135,5 +1134,4 @@ The testbench has not run on a netlist, so the loop has not been measured on
 the final netlist. The scan shift simulation through every chain, the
 four-state simulation of the control outputs after reset, coverage,
 equivalence, timing in both modes with extracted parasitics and static IR
-drop have not run. The mutant draw has not been repeated on the bench that
-holds the four Murphi cases.
+drop have not run.

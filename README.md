@@ -40,14 +40,12 @@ clock trees and extracted parasitics exist.
 | Channel width at the top | at most 10 um | 4.32 um | run 08 |
 | Top bands before the tree | about 50 % | north 44.7 %, south 26.7 % | run 08 |
 | Cells per slice, at the top | estimates 20,500 and 19,000 | 31,609 and 47,783 after synthesis | runs 02, 02a, rtl fix of run 07 |
-| Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff, bench of commit 42a5766 |
-| Mutants caught, slice | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff, bench of commit 42a5766 |
+| Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | signoff in CI, commit 2e2e80e |
+| Mutants caught, slice | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff in CI, commit 2e2e80e |
 | Static IR drop | 3 % per rail (2.5 % top, 0.5 % slice) | not run | |
 | Setup and hold, both modes, extracted | met at every corner | not run (no routed layout) | |
 
-The figures are those of the runs recorded up to commit 3a73737. The mutant
-figures come from the bench of commit 42a5766; the four Murphi cases were
-added to the bench after that draw.
+The figures are those of the runs recorded up to commit 2e2e80e.
 
 ## Closed and open
 
@@ -64,7 +62,7 @@ Closed:
 - Flow through placement of both levels on the designed floorplan, with the
   floorplan check in CI.
 - `make ci` passes from a clean clone with an empty HOME (19 min 46 s for
-  commit 379f1c7).
+  commit 379f1c7, and again for commit 2e2e80e).
 
 Open (each miss is listed in `signoff/pending` with its reason):
 - Top placed timing misses the -0.050 ns target (-0.243 ns before repair,
