@@ -385,12 +385,12 @@ must accept both. Cycle numbers refer to the slot in which the event falls.
        the aborting decision (cycles 10 to 16 of slot N), the order is free
        between the abort and the check of that beat.
    * - Lock timeout while a later packet is open at the ingress
-     - The order is free. The abort may close the later packet, and its
-       continuations are then dropped as ORPHAN.
+     - The abort closes only the packet that timed out. The later packet
+       stays open at the ingress, and its continuations are accepted.
    * - Discard and a first cell reaching the head
      - A first cell that reaches the head of a marked priority in the
-       decision that discards the continuation ahead of it may be sent in that
-       decision or in the next (order free).
+       decision that discards the continuation ahead of it ends the mark and is
+       sent from the next decision on, one slot after the discard.
    * - CTRL write and a dispatch decision
      - A write whose data phase ends at least 4 cycles before a decision is
        seen by it, and one that ends at least 4 cycles after is seen by the
