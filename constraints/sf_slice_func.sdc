@@ -68,9 +68,14 @@ set_output_delay {*}$outside -min 0   $south_outputs
 # Slot control and reset, west edge
 # ----------------------------------------------------------------------------
 
-set west_inputs  [get_ports {rst_n slot_start slot_index sched lock_limit}]
+# The slot inputs reach the timers and capture gates of all four quarters,
+# up to 600 um from the west pins, so they take the larger share of the cycle.
+set slot_inputs  [get_ports {slot_start slot_index sched}]
+set west_inputs  [get_ports {rst_n lock_limit}]
 set west_outputs [get_ports lock_expired]
 
+set_input_delay  {*}$outside -max 250 $slot_inputs
+set_input_delay  {*}$outside -min 0   $slot_inputs
 set_input_delay  {*}$outside -max 400 $west_inputs
 set_input_delay  {*}$outside -min 0   $west_inputs
 set_output_delay {*}$outside -max 350 $west_outputs

@@ -2,7 +2,6 @@
   "top": "sf_slice",
   "files": [
     "rtl/sf_pkg.sv",
-    "rtl/sf_clock_gate.sv",
     "rtl/sf_sram_128x64.sv",
     "rtl/sf_spread_se.sv",
     "rtl/sf_route_se.sv",
@@ -18,6 +17,7 @@
     "top": "sf_core_tb",
     "instance": "dut.u_slice0",
     "files": [
+      "rtl/sf_clock_gate.sv",
       "rtl/sf_sram_256x64.sv",
       "rtl/sf_reset_tree.sv",
       "rtl/sf_ahb_regs.sv",

@@ -97,7 +97,7 @@ Unit                 Level     Function
 ``sf_sram_256x64``   top       wrapper of the schedule table macro
 ``sf_ahb_regs``      top       AHB-Lite slave and registers
 ``sf_reset_tree``    top       registered reset pipeline
-``sf_clock_gate``    both      wrapper of ``ICGx1_ASAP7_75t_R``, test enable
+``sf_clock_gate``    top       wrapper of ``ICGx1_ASAP7_75t_R``, test enable
                                on ``scan_en``
 ===================  ========  ================================================
 
@@ -510,7 +510,15 @@ ps.
      - 365
      - 400
      - 180 / 205
-   * - ``slot_*``, ``sched``, ``lock_limit``, ``rst_n``
+   * - ``slot_*``, ``sched``
+     - in
+     - west end register, up to 100 um, fan-out to four slices
+     - 230
+     - pin to the timers and capture registers of all quarters, up to 600 um, setup
+     - 690
+     - 250
+     - 20 / 30
+   * - ``lock_limit``, ``rst_n``
      - in
      - west end register, up to 100 um, fan-out to four slices
      - 230
@@ -535,7 +543,10 @@ ps.
      - 400
      -
 
-Every margin is at least 170 ps. The 5 % derate adds at most about 25 ps to
+The slot inputs have the smallest margins. Their registers in the slice
+serve every quarter, so the slice takes most of the cycle, and the top's
+registers that drive them must stand at the slices' west edges (run 11).
+Every other margin is at least 170 ps. The 5 % derate adds at most about 25 ps to
 any of these paths, and with the 40 ps of skew allowed between the levels
 (section 12) it is taken from these margins. The minimum delay of every pin
 is 0. Every slice input is driven by ``BUFx2_ASAP7_75t_R`` and every slice
@@ -934,6 +945,20 @@ separate macro tree. Every path between the levels starts or ends at a slice
 pin register, so the top balances its registers to the slices' insertion
 delay.
 
+The tree builder puts every sink that is not a register on one macro tree and
+delays the whole register tree to match it. With the 548 clock gates of the
+top on that tree together with the slices, the top's registers came out at
+900 to 1,065 ps (run 12). The clock pins of the SRAMs and of the clock gates
+are therefore cut before the tree is built and joined afterwards to the
+register leaf nearest to each (``flow/sf_core/pre_cts.tcl`` and
+``post_cts.tcl``), so that the macro tree serves only the four slice clock
+pins. An SRAM takes the leaf buffer's output. A clock gate takes its input
+and stands in for a leaf buffer, with the x4 cell, because no tree is built
+below it. Hung on the leaf outputs with the x1 cell, the gated registers came
+out up to 150 ps after the others. The slice was built before this change,
+with the SRAM part alone (``flow/scripts/pre_cts.tcl``), which is the same
+for a level without clock gates.
+
 The budgets below hold at the slow corner. They are budgets for the first
 clock tree run and are replaced by measured values once that run is recorded.
 
@@ -953,11 +978,13 @@ Registers on port paths (``ing_``, ``egr_``,   within 30 ps of the mean
 ``ahb_``)                                      arrival
 =============================================  ===============================
 
-Clock gates are used only where a wide register group has a clear enable. In
-the slice these are the ``dsp_*`` capture registers of each quarter and the
-word, hold and serializer registers of each input. The capture registers are enabled by
-``slot_start`` or by reset, because their synchronous reset needs a running
-clock. The slice has 52 clock gates and the top 548 (run 02).
+Clock gates are used only at the top, where a wide register group has a
+clear enable: the tag store and link entries, the cell and dispatch registers
+of each input, the schedule table interface and the AHB registers, 548 gates
+in all. The slice has none. Its gated registers load on an enable instead,
+because the tree builder balanced the gated branches only coarsely against
+the register tree and left 120 ps between the earliest and latest registers
+of a slice (run 11).
 
 13 Power Grid
 =============
@@ -967,7 +994,11 @@ on M6. The SRAMs' M4 rails run east to west across each macro, and the
 vertical M5 straps cross them and join them by vias. The top has an M8/M9
 mesh over the whole die, dropped through M7 onto the slices' M6 straps and
 onto its own M5/M6 grid in the bands and the west end. Feed points sit on M9
-at most 45 um apart on each rail.
+at most 45 um apart on each rail. The M9 straps are 1.6 um wide, and those of
+one rail stand 21.6 um apart. Each strap takes a feed point every 43.2 um
+along its length, 96 points per rail, which sign-off reads from
+``signoff/sf_core_sources.toml`` (written from the floorplan by
+``make power-sources``).
 
 The 3 % static IR-drop limit per rail is split between the levels, because
 their drops add. Nearly all current crosses the top's M8/M9 mesh from the
@@ -1028,10 +1059,14 @@ Run                      Checks
                          leaves in slot N+1
 ``test=packets``         locks, continuations, wrong destination, first cell
                          while a packet is open
-``test=errors``          every link error, its ERR bit, DROPS, credits, ``irq``
+``test=errors``          every link error, its ERR bit, DROPS, credits, ``irq``,
+                         DROPS held at 0xFFFF after 65,535 drops and cleared by
+                         a write
 ``test=credits``         ``ing_ready`` order, credit count, a long aborted
                          packet, reset of the core alone
-``test=ahb``             registers, ERROR responses, table window, swap, PERM
+``test=ahb``             registers, ERROR responses, table window, swap, PERM,
+                         wait states of each transfer, register and table
+                         reads directly behind a write
 ``test=reset``           reset in mid-traffic with partners not reset, AHB
                          access in the first cycle after reset, a cell in the
                          first cycle after ``ing_ready`` rises, reset with
@@ -1115,9 +1150,15 @@ Workload figures                             offered 40.00 %, accepted
                                              40.13 %, LOOP 14 cycles
 ``make test``, both unit benches             PASS, and each fault run fails as
                                              intended
-``signoff`` mutants, ``sf_slice``            PASS
-``signoff`` mutants, ``sf_core``             28 of 30 caught (all) and 17 of
-                                             20 (control), commit 2e2e80e
+``signoff`` mutants, ``sf_slice``            PASS, 27 of 30 caught (all) and
+                                             19 of 20 (control)
+``signoff`` mutants, ``sf_core``             PASS, 27 of 30 caught (all) and
+                                             18 of 20 (control)
+``signoff`` coverage, ``sf_core``            PASS, 100 % of 812 lines and 290
+                                             branches, one exclusion (credit
+                                             count saturation, unreachable)
+``signoff`` coverage, ``sf_slice``           PASS, 100 % of 244 lines and 101
+                                             branches
 Floorplan check, placed slice                PASS, and the damaged slice of
                                              ``tests/cases/`` is rejected
 Floorplan check, placed top (run 08)         PASS, 11 of 11, five chains of
@@ -1127,11 +1168,40 @@ Floorplan check, placed top (run 08)         PASS, 11 of 11, five chains of
 The accepted load counts the cells delivered inside the measuring window, so
 cells offered just before it can raise it slightly above the offered load.
 
+The mutants that survive the testbench are listed below. None of them has a
+better test yet. Those marked as equivalent cannot be seen at the core's
+ports by the reasoning given, which has not been proved.
+
+======  =========================================  ================================
+Level   Mutant                                     Reason it survives
+======  =========================================  ================================
+slice   ``sf_spread_se.sv:44``, ``in_valid[0]``    not analysed
+        inverted in the rotation of stage 2
+slice   ``sf_sram_128x64.sv:27``, SRAM enable      not analysed
+        stuck at 1
+slice   ``sf_cell_store.sv:97``, ``write_pending``  not analysed
+        cleared value stuck at 1
+slice   ``sf_route_se.sv:297``, select load of     not analysed
+        stage 4 stuck at 1
+core    ``sf_slice.sv:101``, ``!reset_n`` inverted  equivalent: ``dsp_*`` changes
+        in the capture enable                      only at ``slot_start``, so a
+                                                   load in every cycle captures
+                                                   the same value
+core    ``sf_ack_compare.sv:20``, reset of the     equivalent: the compare
+        compare stuck (two mutants)                registers are written in every
+                                                   cycle before they are read
+core    ``sf_route_se.sv:124``, one bit of the     not analysed
+        stage 3 request reset value
+core    ``sf_route_se.sv:278``, owner update on    equivalent: a one-cell grant
+        ``~grant_last`` stuck at 1                 leaves no lock, so the owner is
+                                                   not read
+======  =========================================  ================================
+
 15.5 Not Yet Run
 ----------------
 
 The testbench has not run on a netlist, so the loop has not been measured on
 the final netlist. The scan shift simulation through every chain, the
-four-state simulation of the control outputs after reset, coverage,
+four-state simulation of the control outputs after reset,
 equivalence, timing in both modes with extracted parasitics and static IR
-drop have not run.
+drop have not run on a routed layout.

@@ -9,18 +9,20 @@ comma := ,
 signoff_only = timeout 2400 signoff run signoff/$(1).toml --only $(2) --out $(CI_OUT)/$(3)
 signoff_early = timeout 1200 signoff run signoff/$(1).toml --early $(2) --out $(CI_OUT)/$(3)
 
-.PHONY: ci ci-function ci-flow ci-early
+.PHONY: ci ci-function-core ci-function-slice ci-flow ci-early
 
 ci:
-	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	$(MAKE) --no-print-directory -j3 ci-function-core ci-function-slice ci-flow
+	$(MAKE) --no-print-directory test
 	$(MAKE) --no-print-directory ci-early
 	@echo "CI PASS"
 
-# Function: lock, design files, bench and mutants at both levels, unit benches
-ci-function:
-	$(call signoff_only,sf_core,lock$(comma)design$(comma)bench$(comma)mutants,function_core)
-	$(call signoff_only,sf_slice,lock$(comma)design$(comma)bench$(comma)mutants,function_slice)
-	$(MAKE) --no-print-directory test
+# Function: lock, design files, bench, mutants and coverage at both levels
+ci-function-core:
+	$(call signoff_only,sf_core,lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage,function_core)
+
+ci-function-slice:
+	$(call signoff_only,sf_slice,lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage,function_slice)
 
 # Flow: the slice through global placement, floorplan check, and its bad input
 # The flow's steps must run in order, so these sub-makes leave the jobserver

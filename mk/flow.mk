@@ -12,32 +12,44 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 orfs = timeout $(FLOW_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/orfs \
-  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(DONT_USE)'
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+  SF_SLICE_VIEWS=$(BUILD)/sf_slice/$(2)
 results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/$(FLOW_VARIANT)
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
   $(ROOT)/designs/$(1).json)
 
-# Lines of one ruled section of a config.mk
+# Lines of one ruled section of a config.mk, without the ruler of the next
 config_section = awk -v title='\# $(2)' \
-  'previous ~ /^\# =+$$/ && /^\# / { on = ($$0 == title) } { previous = $$0 } on' flow/$(1)/config.mk
+  'previous ~ /^\# =+$$/ && /^\# / { on = ($$0 == title) } { previous = $$0 } on { line[++n] = $$0 } \
+   END { while (n > 0 && (line[n] == "" || line[n] ~ /^\# =+$$/)) n--; for (i = 1; i <= n; i++) print line[i] }' \
+  flow/$(1)/config.mk
 
 # A key holds the hashes of a stage's inputs. It is rewritten while make reads
 # this file, and only when they change, because the checkout is laid anew each
 # session and dates mean nothing. A key made as a target with FORCE would be
 # taken as new by every stage that reaches it twice.
+# Makes of both levels can run side by side, so each writes a file of its own
+# and replaces the key only when the content differs.
 define write_key
-$(shell mkdir -p $(BUILD)/$(1)/keys && cd $(ROOT) && ( $(3) ) > $(BUILD)/$(1)/keys/$(2).new 2>/dev/null; \
-  if cmp -s $(BUILD)/$(1)/keys/$(2).new $(BUILD)/$(1)/keys/$(2); then rm $(BUILD)/$(1)/keys/$(2).new; \
-  else echo "$(2) inputs of $(1) changed" >&2; mv $(BUILD)/$(1)/keys/$(2).new $(BUILD)/$(1)/keys/$(2); fi)
+$(shell mkdir -p $(BUILD)/$(1)/keys && cd $(ROOT) && new=$(BUILD)/$(1)/keys/$(2).new.$$$$ && \
+  ( $(3) ) > $$new 2>/dev/null; \
+  if cmp -s $$new $(BUILD)/$(1)/keys/$(2); then rm $$new; \
+  else echo "$(2) inputs of $(1) changed" >&2; mv $$new $(BUILD)/$(1)/keys/$(2); fi)
 endef
 
 .PRECIOUS: $(BUILD)/%/synth.done $(BUILD)/%/floorplan.done
 .PRECIOUS: $(BUILD)/%/global_place.done $(BUILD)/%/place.done
+.PRECIOUS: $(BUILD)/%/cts.done $(BUILD)/%/grt.done $(BUILD)/%/route.done $(BUILD)/%/final.done
 
 # The top reads the slice as a block, from an abstract and one Liberty model
-# per corner.
-views_sf_core := $(BUILD)/sf_slice/sf_slice.lef $(BUILD)/sf_slice/sf_slice_SS.lib \
-                 $(BUILD)/sf_slice/sf_slice_TT.lib $(BUILD)/sf_slice/sf_slice_FF.lib
+# per corner. It is floorplanned and placed with the views of the placed
+# slice, and built and routed with those of the slice with its clock tree, so
+# that it can start while the slice is routed. Sign-off reads the views of the
+# routed slice.
+slice_views = $(1)/sf_slice.lef $(1)/sf_slice_SS.lib $(1)/sf_slice_TT.lib $(1)/sf_slice_FF.lib
+views_sf_core := $(call slice_views,$(BUILD)/sf_slice/early)
+cts_views_sf_core := $(call slice_views,$(BUILD)/sf_slice/cts)
+final_views_sf_core := $(call slice_views,$(BUILD)/sf_slice) $(BUILD)/sf_slice/final.gds
 
 $(foreach level,sf_slice sf_core,\
   $(call write_key,$(level),synth,sha1sum $(call rtl_files,$(level)) constraints/$(level)_func.sdc \
@@ -50,7 +62,17 @@ $(foreach level,sf_slice sf_core,\
     $(wildcard $(views_$(level))); $(call config_section,$(level),Floorplan)) \
   $(call write_key,$(level),place,sha1sum $(BUILD)/$(level)/keys/floorplan; \
     sha1sum flow/scripts/scan_stitch.tcl flow/scripts/post_global_place.tcl; \
-    $(call config_section,$(level),Placement)))
+    $(call config_section,$(level),Placement)) \
+  $(call write_key,$(level),cts,sha1sum $(BUILD)/$(level)/keys/place; \
+    sha1sum flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl $(wildcard flow/$(level)/*_cts.tcl) \
+      $(wildcard $(cts_views_$(level))); \
+    $(call config_section,$(level),Clock tree)) \
+  $(call write_key,$(level),route,sha1sum $(BUILD)/$(level)/keys/cts; \
+    $(call config_section,$(level),Routing)) \
+  $(call write_key,$(level),final,sha1sum $(BUILD)/$(level)/keys/route; \
+    sha1sum /dev/null $(wildcard flow/$(level)/final*.tcl) $(wildcard $(final_views_$(level))); \
+    $(call config_section,$(level),Finishing)) \
+  $(call write_key,$(level),views,sha1sum $(BUILD)/$(level)/keys/place flow/scripts/write_views.tcl))
 
 # ============================================================================
 # Synthesis
@@ -71,7 +93,7 @@ $(BUILD)/%/synth.done: $(BUILD)/%/keys/synth
 # for that and its synthesis must not wait for them.
 
 $(BUILD)/%/floorplan.done: $(BUILD)/%/keys/floorplan $(BUILD)/%/synth.done
-	$(call orfs,$*) do-1_synth do-floorplan > $(BUILD)/$*/logs/floorplan.log 2>&1
+	$(call orfs,$*,early) do-1_synth do-floorplan > $(BUILD)/$*/logs/floorplan.log 2>&1
 	cp $(call results,$*)/2_floorplan.odb $(BUILD)/$*/floorplan.odb
 	touch $@
 
@@ -80,36 +102,93 @@ $(BUILD)/%/floorplan.done: $(BUILD)/%/keys/floorplan $(BUILD)/%/synth.done
 # ============================================================================
 
 $(BUILD)/%/global_place.done: $(BUILD)/%/keys/place $(BUILD)/%/floorplan.done
-	$(call orfs,$*) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	$(call orfs,$*,early) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	  > $(BUILD)/$*/logs/global_place.log 2>&1
 	cp $(call results,$*)/3_3_place_gp.odb $(BUILD)/$*/global_place.odb
 	touch $@
 
 $(BUILD)/%/place.done: $(BUILD)/%/global_place.done
-	$(call orfs,$*) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
+	$(call orfs,$*,early) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
 	  do-3_6_place_repair_timing > $(BUILD)/$*/logs/place.log 2>&1
 	cp $(call results,$*)/3_6_place_repair_timing.odb $(BUILD)/$*/place.odb
 	touch $@
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+# The stock step builds the tree from the placed database before repair, so
+# the repaired one takes its place.
+$(BUILD)/%/cts.done: $(BUILD)/%/keys/cts $(BUILD)/%/place.done
+	cp $(call results,$*)/3_6_place_repair_timing.odb $(call results,$*)/3_place.odb
+	$(call orfs,$*,cts) do-4_1_cts do-4_cts > $(BUILD)/$*/logs/cts.log 2>&1
+	cp $(call results,$*)/4_cts.odb $(BUILD)/$*/cts.odb
+	touch $@
+
+$(BUILD)/sf_core/cts.done: $(BUILD)/sf_slice/cts_views.done
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+$(BUILD)/%/grt.done: $(BUILD)/%/keys/route $(BUILD)/%/cts.done
+	$(call orfs,$*,cts) do-5_1_grt > $(BUILD)/$*/logs/grt.log 2>&1
+	cp $(call results,$*)/5_1_grt.odb $(BUILD)/$*/grt.odb
+	touch $@
+
+$(BUILD)/%/route.done: $(BUILD)/%/grt.done
+	$(call orfs,$*,cts) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  > $(BUILD)/$*/logs/route.log 2>&1
+	cp $(call results,$*)/5_route.odb $(BUILD)/$*/route.odb
+	touch $@
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+$(BUILD)/%/final.done: $(BUILD)/%/keys/final $(BUILD)/%/route.done
+	$(call orfs,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report \
+	  > $(BUILD)/$*/logs/final.log 2>&1
+	$(call orfs,$*) do-gds > $(BUILD)/$*/logs/gds.log 2>&1
+	cp $(call results,$*)/6_final.odb $(BUILD)/$*/final.odb
+	cp $(call results,$*)/6_final.gds $(BUILD)/$*/final.gds
+	cp $(call results,$*)/6_final.v $(BUILD)/$*/final.v
+	cp $(call results,$*)/6_final.sdc $(BUILD)/$*/final.sdc
+	cp $(call results,$*)/6_final.spef $(BUILD)/$*/final.spef
+	touch $@
+
+$(BUILD)/sf_core/final.done: $(BUILD)/sf_slice/views.done
+
+# ============================================================================
 # Slice views for the top
 # ============================================================================
 
-# The globally placed slice has its final outline and pins, so the top can
-# start from it while the slice is repaired. Every pin of the slice is
-# registered inside, so repair moves its models little. Each corner's model is
-# written in a session of its own, because with several corners loaded the
-# fast model takes the slow clock-to-output.
-$(BUILD)/sf_core/floorplan.done: $(BUILD)/sf_slice/views.done
-
-$(BUILD)/sf_slice/views.done: $(BUILD)/sf_slice/global_place.done flow/scripts/write_views.tcl
-	for corner in slow typical fast; do \
+# Each corner's model is written in a session of its own, because with several
+# corners loaded the fast model takes the slow clock-to-output. The early views
+# come from the globally placed slice, which has its final outline and pins,
+# so the top can be placed while the slice is routed.
+write_slice_views = for corner in slow typical fast; do \
 	  $(call orfs,sf_slice) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl \
-	    CORNERS=$$corner VIEW_DB=3_3_place_gp.odb VIEW_SDC=2_floorplan.sdc \
-	    VIEW_DIR=$(BUILD)/sf_slice RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEW_DB=$(1) VIEW_SDC=$(2) VIEW_PARASITICS=$(3) \
+	    VIEW_DIR=$(4) RUN_LOG_NAME_STEM=views_$$corner \
 	    > $(BUILD)/sf_slice/logs/views_$$corner.log 2>&1 || exit 1; \
 	done
+
+$(BUILD)/sf_slice/early_views.done: $(BUILD)/sf_slice/keys/views $(BUILD)/sf_slice/global_place.done
+	mkdir -p $(BUILD)/sf_slice/early
+	$(call write_slice_views,3_3_place_gp.odb,2_floorplan.sdc,ideal,$(BUILD)/sf_slice/early)
 	touch $@
+
+$(BUILD)/sf_slice/cts_views.done: $(BUILD)/sf_slice/keys/views $(BUILD)/sf_slice/cts.done
+	mkdir -p $(BUILD)/sf_slice/cts
+	$(call write_slice_views,4_cts.odb,4_cts.sdc,placement,$(BUILD)/sf_slice/cts)
+	touch $@
+
+$(BUILD)/sf_slice/views.done: $(BUILD)/sf_slice/keys/views $(BUILD)/sf_slice/final.done
+	$(call write_slice_views,6_final.odb,6_final.sdc,$(call results,sf_slice)/6_final.spef,$(BUILD)/sf_slice)
+	touch $@
+
+$(BUILD)/sf_core/floorplan.done: $(BUILD)/sf_slice/early_views.done
 
 # ============================================================================
 # Targets
@@ -124,6 +203,20 @@ place-slice: $(BUILD)/sf_slice/global_place.done
 	$(call orfs,sf_slice) run RUN_SCRIPT=$(ROOT)/flow/scripts/check_place.tcl \
 	  CHECK_DB=3_3_place_gp.odb CHECK_SDC=$(ROOT)/constraints/sf_slice_func.sdc \
 	  RUN_LOG_NAME_STEM=check_place
+
+.PHONY: cts-slice cts-views-slice grt-slice route-slice final-slice views-slice
+cts-slice: $(BUILD)/sf_slice/cts.done
+cts-views-slice: $(BUILD)/sf_slice/cts_views.done
+grt-slice: $(BUILD)/sf_slice/grt.done
+route-slice: $(BUILD)/sf_slice/route.done
+final-slice: $(BUILD)/sf_slice/final.done
+views-slice: $(BUILD)/sf_slice/views.done
+
+.PHONY: cts-core grt-core route-core final-core
+cts-core: $(BUILD)/sf_core/cts.done
+grt-core: $(BUILD)/sf_core/grt.done
+route-core: $(BUILD)/sf_core/route.done
+final-core: $(BUILD)/sf_core/final.done
 
 .PHONY: synth-core floorplan-core place-core repair-core
 synth-core: $(BUILD)/sf_core/synth.done
@@ -189,3 +282,15 @@ $(BUILD)/%/reports/placed.png: $(BUILD)/%/reports/place.rpt flow/scripts/layout_
 report-slice report-core: report-%: $(BUILD)/sf_%/reports/placed.png
 	cat $(BUILD)/sf_$*/reports/place.rpt | sed -n '1,7p'
 	tail -3 $(BUILD)/sf_$*/reports/route_layers.rpt
+
+# ============================================================================
+# Supply feed points for sign-off
+# ============================================================================
+
+# Written from the top's grid, which the floorplan builds
+.PHONY: power-sources
+power-sources: $(BUILD)/sf_core/floorplan.done
+	chmod u+w signoff
+	$(call orfs,sf_core,early) run RUN_SCRIPT=$(ROOT)/flow/scripts/power_sources.tcl \
+	  SOURCES_DB=2_floorplan.odb SOURCES_FILE=$(ROOT)/signoff/sf_core_sources.toml \
+	  RUN_LOG_NAME_STEM=power_sources > $(BUILD)/sf_core/logs/power_sources.log 2>&1

@@ -7,7 +7,6 @@ module sf_cell_store
 (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     scan_en,
 
   // Write side, side 0 is input A and side 1 input B
   input  logic [1:0]               wr_valid,
@@ -58,9 +57,6 @@ module sf_cell_store
     logic [3:0]          beat;
     logic [2:0][15:0]    gather;
     logic                word_load;
-    logic                word_clk;
-    logic                hold_clk;
-    logic                serial_clk;
     logic [63:0]         word_q;
     logic [BUF_BITS+1:0] address_q;
     logic [63:0]         hold_word;
@@ -84,16 +80,11 @@ module sf_cell_store
     end
 
     // Complete word waits here for the write slot of its input
-    sf_clock_gate u_word_gate (
-      .clk       (clk),
-      .enable    (word_load),
-      .scan_en   (scan_en),
-      .gated_clk (word_clk)
-    );
-
-    always_ff @(posedge word_clk) begin
-      word_q <= {wr_data[s], gather[2], gather[1], gather[0]};
-      address_q <= {wr_buf[s], beat[3:2]};
+    always_ff @(posedge clk) begin
+      if (word_load) begin
+        word_q <= {wr_data[s], gather[2], gather[1], gather[0]};
+        address_q <= {wr_buf[s], beat[3:2]};
+      end
     end
 
     assign write_word[s] = word_q;
@@ -118,27 +109,17 @@ module sf_cell_store
       end
     end
 
-    sf_clock_gate u_hold_gate (
-      .clk       (clk),
-      .enable    (read_done[s]),
-      .scan_en   (scan_en),
-      .gated_clk (hold_clk)
-    );
-
-    always_ff @(posedge hold_clk) begin
-      hold_word <= ram_read_data;
+    always_ff @(posedge clk) begin
+      if (read_done[s]) begin
+        hold_word <= ram_read_data;
+      end
     end
 
     // Serializer reloads at a fixed slot cycle whatever the rotation phase
-    sf_clock_gate u_serial_gate (
-      .clk       (clk),
-      .enable    (serial_load),
-      .scan_en   (scan_en),
-      .gated_clk (serial_clk)
-    );
-
-    always_ff @(posedge serial_clk) begin
-      serial_word <= hold_word;
+    always_ff @(posedge clk) begin
+      if (serial_load) begin
+        serial_word <= hold_word;
+      end
     end
 
     assign beat_data[s] = serial_word[16*beat_lane +: 16];

@@ -466,6 +466,9 @@ module sf_queue_ctrl
   // Slot strobes
   // ---------------------------------------------------------------------------
 
+  // Each port keeps its own strobes. Synthesis would otherwise merge the
+  // sixteen equal copies into one register that drives the whole strip.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       tick12 <= 1'b0;

@@ -81,35 +81,29 @@ module sf_slice
 
   for (genvar q = 0; q < 4; q++) begin : g_capture
 
-    logic capture_clk;
-
-    // Clock also runs in reset so that the synchronous reset is taken
-    sf_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (slot_start | ~reset_n),
-      .scan_en   (scan_en),
-      .gated_clk (capture_clk)
-    );
-
     logic [3:0]                 valid_q;
     logic [3:0][BUF_BITS-1:0]   buf_q;
     logic [3:0][TAG_BITS-1:0]   tag_q;
     logic [1:0][7:0]            sched_byte_q;
     logic [3:0]                 index_q;
 
-    always_ff @(posedge capture_clk) begin
+    always_ff @(posedge clk) begin
       if (!reset_n) begin
         valid_q <= '0;
-      end else begin
+      end else if (slot_start) begin
         valid_q <= dsp_valid[4*q +: 4];
       end
     end
 
-    always_ff @(posedge capture_clk) begin
-      buf_q <= dsp_buf[BUF_BITS*4*q +: BUF_BITS*4];
-      tag_q <= dsp_tag[TAG_BITS*4*q +: TAG_BITS*4];
-      sched_byte_q <= {sched[8*(4 + q) +: 8], sched[8*q +: 8]};
-      index_q <= slot_index;
+    // Loaded during reset too, so that no unknown value reaches the network
+    // before the first slot
+    always_ff @(posedge clk) begin
+      if (slot_start || !reset_n) begin
+        buf_q <= dsp_buf[BUF_BITS*4*q +: BUF_BITS*4];
+        tag_q <= dsp_tag[TAG_BITS*4*q +: TAG_BITS*4];
+        sched_byte_q <= {sched[8*(4 + q) +: 8], sched[8*q +: 8]};
+        index_q <= slot_index;
+      end
     end
 
     assign dsp_valid_q[4*q +: 4] = valid_q;
@@ -170,7 +164,6 @@ module sf_slice
     sf_cell_store u_store (
       .clk         (clk),
       .rst_n       (reset_n),
-      .scan_en     (scan_en),
       .wr_valid    (wr_valid_q[2*j +: 2]),
       .wr_first    (wr_first_q[2*j +: 2]),
       .wr_buf      (wr_buf_q[2*j +: 2]),

@@ -15,3 +15,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 08,sf_core,global placement,,,,,,76805,08_top_chains.rst
 09,sf_core,global placement (failed),,,,,,,09_top_port_fences.rst
 10,sf_core,global placement,-0.243,-17.877,ideal clock,13811 congested gcells (unlegalized),,76805,10_top_repair.rst
+11,sf_slice,clock tree and repair,0.002,,0.000,,,,11_slice_clock_tree.rst

@@ -2,7 +2,7 @@
 # sf_core.toml  Sign-off configuration of the switch core top
 # ============================================================================
 
-include  = "signoff/sf_core.limits.toml"
+include  = ["signoff/sf_core.limits.toml", "signoff/sf_core_sources.toml"]
 design   = "designs/sf_core.json"
 patience = 4
 
@@ -54,3 +54,15 @@ reason = "scan flops replace the plain ones after floorplan and the chains are s
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+# Every credit is earned by one first beat, at most one arrives per cycle, and
+# one credit leaves in every cycle while any is pending. The count therefore
+# stays within QUEUE_DEPTH plus the return pipeline, far below 63.
+[[coverage.exclude]]
+module = "sf_queue_ctrl"
+text   = ["credit_sum[CREDIT_BITS] ? CREDIT_MAX"]
+reason = "the credit count cannot reach its saturation value, because credits leave as fast as first beats can earn them"

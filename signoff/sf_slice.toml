@@ -78,13 +78,13 @@ load_ff   = 8.0
 [[timing.port]]
 name      = "slot_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.40]
+input_ns  = [0.0, 0.25]
 driver    = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name      = "sched"
 modes     = ["func"]
-input_ns  = [0.0, 0.40]
+input_ns  = [0.0, 0.25]
 driver    = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]

@@ -120,4 +120,67 @@ module sf_ahb_master (
     end
   endtask
 
+  // ==========================================================================
+  // Two transfers back to back
+  // ==========================================================================
+
+  // The second address phase falls in the first data phase. The first
+  // transfer must be valid, so an ERROR response to it counts as a bus error.
+  task automatic transfer_pair(input logic [11:0] first_addr, input logic first_write,
+                               input logic [31:0] first_wdata,
+                               input logic [11:0] second_addr, input logic second_write,
+                               input logic [31:0] second_wdata,
+                               output logic [31:0] rdata, output logic resp);
+    int first_waits;
+
+    // First address phase
+    hsel   = 1'b1;
+    haddr  = first_addr;
+    htrans = NONSEQ;
+    hwrite = first_write;
+    hsize  = 3'd2;
+    @(negedge clk);
+    while (!ready_q) begin
+      @(negedge clk);
+    end
+
+    // First data phase, second address phase
+    haddr  = second_addr;
+    hwrite = second_write;
+    hwdata = first_write ? first_wdata : 32'h0;
+    first_waits = 0;
+    @(negedge clk);
+    while (!ready_q) begin
+      first_waits++;
+      if (first_waits > 200) begin
+        $display("ERROR cycle %0d: AHB transfer to 0x%03h never completes", cycle, first_addr);
+        errors++;
+        break;
+      end
+      @(negedge clk);
+    end
+    if (resp_q) begin
+      $display("ERROR cycle %0d: AHB ERROR response to 0x%03h in a pair", cycle, first_addr);
+      errors++;
+    end
+
+    // Second data phase
+    hsel   = 1'b0;
+    htrans = IDLE;
+    hwdata = second_write ? second_wdata : 32'h0;
+    wait_states = 0;
+    @(negedge clk);
+    while (!ready_q) begin
+      wait_states++;
+      if (wait_states > 200) begin
+        $display("ERROR cycle %0d: AHB transfer to 0x%03h never completes", cycle, second_addr);
+        errors++;
+        break;
+      end
+      @(negedge clk);
+    end
+    rdata = rdata_q;
+    resp  = resp_q;
+  endtask
+
 endmodule

@@ -22,6 +22,7 @@ module sf_core_tb;
   localparam logic [11:0] A_TABLE  = 12'h800;
 
   localparam int E_NOBUF      = 0;
+  localparam int E_TRUNC      = 1;
   localparam int E_STRAY      = 2;
   localparam int E_ORPHAN     = 3;
   localparam int E_DEST       = 4;
@@ -903,7 +904,35 @@ module sf_core_tb;
     settle_and_check("STRAY unmasked");
     check(irq, "irq low for an unmasked error");
     clear_errors();
+
+    // DROPS past its maximum
+    drops_saturate();
     finish_run();
+  endtask
+
+  // Every input cuts a one-beat cell short in every cycle, so DROPS gains
+  // sixteen a cycle and passes 0xFFFF after about 4,100 cycles.
+  task automatic drops_saturate();
+    int cells;
+    cells = 65536 / PORTS + 16;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < cells; c++) begin
+        u_partner.push_short(p, make_tag((p + c) % PORTS, c % 4, 1'b1, 1'b1), 1, cycle, 1'b1);
+      end
+    end
+    while (!u_partner.all_idle()) begin
+      tick(1);
+    end
+    settle_and_check("DROPS saturation");
+    check(u_model.drops == 65535, $sformatf("model counts %0d drops, expected to hold at 65535", u_model.drops));
+    reg_expect(A_DROPS, 32'h0000_FFFF, 32'h0000_FFFF, "DROPS after more than 65535 drops");
+    check(u_model.err == 13'(1 << E_TRUNC), "cells cut short raised another error than TRUNC");
+
+    // Any write clears the saturated count
+    reg_write(A_DROPS, 32'h0000_FFFF);
+    settle_and_check("DROPS write after saturation");
+    reg_expect(A_DROPS, 32'h0000_FFFF, 32'h0, "DROPS written after saturation");
+    clear_errors();
   endtask
 
   // ==========================================================================
@@ -971,6 +1000,39 @@ module sf_core_tb;
             || ((int'(u_model.cur_index) - index + 256) % 256) <= 1,
             $sformatf("STATUS slot index %0d, model %0d", index, u_model.cur_index));
     end
+  endtask
+
+  task automatic check_wait_states();
+    logic [31:0] data;
+    logic        resp;
+    reg_read(A_LOCK, data);
+    check(u_ahb.wait_states == 1, $sformatf("register read took %0d wait states, expected 1", u_ahb.wait_states));
+    reg_read(A_TABLE + 12'h10, data);
+    check(u_ahb.wait_states == 2, $sformatf("table read took %0d wait states, expected 2", u_ahb.wait_states));
+
+    // A register read right behind a write of the same register
+    u_ahb.transfer_pair(A_LOCK, 1'b1, 32'h0000_003C, A_LOCK, 1'b0, 32'h0, data, resp);
+    check(!resp && data[7:0] == 8'h3C, $sformatf("LOCK read right behind its write gives 0x%02h", data[7:0]));
+    check(u_ahb.wait_states == 1,
+          $sformatf("register read behind a write took %0d wait states, expected 1", u_ahb.wait_states));
+    reg_write(A_LOCK, 32'd32);
+  endtask
+
+  // The macro takes the high-word write one cycle after its data phase, so a
+  // table read in the next data phase must wait for it and see the new word.
+  task automatic table_write_then_read(int entry, logic read_high);
+    logic [63:0] word;
+    logic [31:0] data;
+    logic        resp;
+    word = table_entry(entry, PATTERN_RANDOM);
+    reg_write(A_TABLE + 12'(8*entry), word[31:0]);
+    u_ahb.transfer_pair(A_TABLE + 12'(8*entry + 4), 1'b1, word[63:32],
+                        A_TABLE + 12'(8*entry + (read_high ? 4 : 0)), 1'b0, 32'h0, data, resp);
+    check(!resp, $sformatf("table read of entry %0d behind its write got an ERROR response", entry));
+    check(data == (read_high ? word[63:32] : word[31:0]),
+          $sformatf("table entry %0d read behind its write gives 0x%08h", entry, data));
+    check(u_ahb.wait_states == 3,
+          $sformatf("table read behind a high-word write took %0d wait states, expected 3", u_ahb.wait_states));
   endtask
 
   task automatic run_ahb();
@@ -1065,6 +1127,13 @@ module sf_core_tb;
     check(data[4:0] != 0, "LOOP reads zero while dispatching");
     drain(8000);
     check(u_model.err[E_PERM], "the words that are not permutations were never used");
+
+    // Wait states, and transfers back to back
+    stop_dispatch();
+    check_wait_states();
+    for (int k = 0; k < 4; k++) begin
+      table_write_then_read(30 + k, k % 2 == 1);
+    end
     finish_run();
   endtask
 

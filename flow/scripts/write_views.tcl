@@ -17,10 +17,27 @@ puts $copy [join [lsearch -all -inline -not -regexp $lines {^set_driving_cell }]
 close $copy
 load_design $::env(VIEW_DB) views.sdc
 
-# The clock net has no tree yet, so it is estimated without wire, as for ideal
-# clocks. Views of the routed slice carry the built tree instead.
-set_wire_rc -clock -resistance 0 -capacitance 0
-estimate_parasitics -placement
+# Parasitics
+# Before the tree is built the clock net is estimated without wire, as for
+# ideal clocks. After it the tree is propagated, from placement estimates or
+# from the routed slice's extraction.
+switch -glob -- $::env(VIEW_PARASITICS) {
+  ideal {
+    set_wire_rc -clock -resistance 0 -capacitance 0
+    estimate_parasitics -placement
+  }
+  placement {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+  }
+  *.spef {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(VIEW_PARASITICS)
+  }
+  default {
+    utl::error FLW 941 "Unknown view parasitics $::env(VIEW_PARASITICS)."
+  }
+}
 
 set corner $::env(CORNERS)
 set suffix [dict get {slow SS typical TT fast FF} $corner]
@@ -32,5 +49,31 @@ write_timing_model -library_name ${name}_${suffix} \
   $::env(VIEW_DIR)/${name}_${suffix}.lib
 
 if { $corner == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/${name}.lef
+  set lef $::env(VIEW_DIR)/${name}.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # Obstructions clipped to the outline
+  # The slice's VSS straps on M5 end 5 nm past its north edge, and the
+  # obstructions drawn around them cover the north pins on M5 up to that
+  # line. The router of the top then finds no way into those pins.
+  set file [open $lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set clipped {}
+  set in_obs 0
+  foreach line $lines {
+    if { [regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height] } {
+    } elseif { [regexp {^\s*OBS\s*$} $line] } {
+      set in_obs 1
+    } elseif { $in_obs && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1] } {
+      set line [format "%sRECT  %s %s %.3f %.3f ;" $indent $x0 $y0 \
+        [expr { min($x1, $width) }] [expr { min($y1, $height) }]]
+    } elseif { $in_obs && [regexp {^\s*END\s*$} $line] } {
+      set in_obs 0
+    }
+    lappend clipped $line
+  }
+  set file [open $lef w]
+  puts -nonewline $file [join $clipped "\n"]
+  close $file
 }

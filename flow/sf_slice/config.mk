@@ -81,3 +81,36 @@ export TNS_END_PERCENT        = 100
 
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
 export SF_SCAN_CHAINS         = 0 1 2 3
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The SRAMs join the register tree after it is built, and repair waits until
+# the port budgets have been set again from the built tree.
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/scripts/pre_cts.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SF_FLOW_SDC            = $(PROJECT_ROOT)/constraints/sf_slice_func.sdc
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 15
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# First pass: overflow is reported rather than stopping the run, and the
+# router gives up early, so that a congested layout is still routed and
+# measured. Thirty congestion passes and the repair after global routing took
+# over an hour on the slice and left 61,628 overflow (run 13).
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR      = 1
+export DETAILED_ROUTE_END_ITERATION = 4
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+# Static IR drop is left to sign-off
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
