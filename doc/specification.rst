@@ -959,17 +959,21 @@ out up to 150 ps after the others. The slice was built before this change,
 with the SRAM part alone (``flow/scripts/pre_cts.tcl``), which is the same
 for a level without clock gates.
 
-The budgets below hold at the slow corner. They are budgets for the first
-clock tree run and are replaced by measured values once that run is recorded.
+The budgets below hold at the slow corner. The first ones (150 ps of slice
+insertion, 320 ps at the top) were set before any tree had been built. They
+are replaced here by budgets drawn from the trees of runs 11 and 12, where a
+slice measured 324 to 375 ps from its clock pin to its registers and SRAMs,
+and the slice clock pins of the top lay within 18 ps of each other. They are
+targets for the next tree of the top, which misses them (run 12).
 
 =============================================  ===============================
 Item                                           Budget
 =============================================  ===============================
-Slice insertion, clock pin to registers        at most 150 ps
+Slice insertion, clock pin to registers        at most 400 ps
 and SRAM clock pins
-Skew inside a slice                            at most 30 ps
-Core clock pin to the four slice clock pins    equal within 10 ps
-Top insertion, core clock pin to top           at most 320 ps, and within
+Skew inside a slice                            at most 60 ps
+Core clock pin to the four slice clock pins    equal within 20 ps
+Top insertion, core clock pin to top           at most 750 ps, and within
 registers                                      20 ps of the mean arrival at
                                                the slice registers
 Skew between communicating registers of        at most 40 ps

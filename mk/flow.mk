@@ -67,9 +67,11 @@ $(foreach level,sf_slice sf_core,\
     sha1sum flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl $(wildcard flow/$(level)/*_cts.tcl) \
       $(wildcard $(cts_views_$(level))); \
     $(call config_section,$(level),Clock tree)) \
-  $(call write_key,$(level),route,sha1sum $(BUILD)/$(level)/keys/cts; \
+  $(call write_key,$(level),route,sha1sum $(BUILD)/$(level)/keys/cts flow/scripts/global_route.tcl; \
     $(call config_section,$(level),Routing)) \
-  $(call write_key,$(level),final,sha1sum $(BUILD)/$(level)/keys/route; \
+  $(call write_key,$(level),detail,sha1sum $(BUILD)/$(level)/keys/route; \
+    $(call config_section,$(level),Detailed routing)) \
+  $(call write_key,$(level),final,sha1sum $(BUILD)/$(level)/keys/detail; \
     sha1sum /dev/null $(wildcard flow/$(level)/final*.tcl) $(wildcard $(final_views_$(level))); \
     $(call config_section,$(level),Finishing)) \
   $(call write_key,$(level),views,sha1sum $(BUILD)/$(level)/keys/place flow/scripts/write_views.tcl))
@@ -132,11 +134,12 @@ $(BUILD)/sf_core/cts.done: $(BUILD)/sf_slice/cts_views.done
 # ============================================================================
 
 $(BUILD)/%/grt.done: $(BUILD)/%/keys/route $(BUILD)/%/cts.done
-	$(call orfs,$*,cts) do-5_1_grt > $(BUILD)/$*/logs/grt.log 2>&1
+	$(call orfs,$*,cts) run RUN_SCRIPT=$(ROOT)/flow/scripts/global_route.tcl \
+	  RUN_LOG_NAME_STEM=5_1_grt > $(BUILD)/$*/logs/grt.log 2>&1
 	cp $(call results,$*)/5_1_grt.odb $(BUILD)/$*/grt.odb
 	touch $@
 
-$(BUILD)/%/route.done: $(BUILD)/%/grt.done
+$(BUILD)/%/route.done: $(BUILD)/%/keys/detail $(BUILD)/%/grt.done
 	$(call orfs,$*,cts) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  > $(BUILD)/$*/logs/route.log 2>&1
 	cp $(call results,$*)/5_route.odb $(BUILD)/$*/route.odb

@@ -24,17 +24,27 @@ layout-core: $(BUILD)/sf_core/final.done
 
 # The top's check of its levels reads the slice's run from its default folder,
 # so both whole runs keep theirs.
-.PHONY: signoff signoff-slice signoff-core own-checks
+.PHONY: signoff signoff-slice signoff-core own-checks own-checks-fail
 signoff: layout
 	$(MAKE) --no-print-directory signoff-slice
 	$(MAKE) --no-print-directory signoff-core
 	$(MAKE) --no-print-directory -k own-checks
 
+# A whole run records its figures in runs/signoff.csv
 signoff-slice:
-	signoff run signoff/sf_slice.toml
+	signoff run signoff/sf_slice.toml --record
 
 signoff-core:
-	signoff run signoff/sf_core.toml
+	signoff run signoff/sf_core.toml --record
 
-# Targets that signoff does not measure
-own-checks: check-floorplan check-floorplan-core
+# Targets that signoff does not measure, each with its bad input. Flat
+# timing reads the netlists and parasitics of the sign-off runs.
+own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory -k check-floorplan check-floorplan-core check-sim checks-phys || status=1; \
+	$(MAKE) --no-print-directory -k flat-timing check-clock-levels FLAT_FROM=signoff || status=1; \
+	exit $$status
+
+own-checks-fail:
+	$(MAKE) --no-print-directory -k check-floorplan-fails check-sim-fails check-phys-fails \
+	  check-bus-plan-fails check-ir-sum-fails flat-timing-fails check-clock-levels-fails

@@ -112,8 +112,14 @@ export HOLD_SLACK_MARGIN      = 15
 # measured. Thirty congestion passes and the repair after global routing took
 # over an hour on the slice and left 61,628 overflow (run 13).
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 5 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR      = 1
-export DETAILED_ROUTE_END_ITERATION = 6
+
+# ============================================================================
+# Detailed routing
+# ============================================================================
+
+# First pass: the router stops after iterations 0 and 1. On the congested
+# slice iteration 0 alone took 40 minutes and left 256,441 violations.
+export DETAILED_ROUTE_END_ITERATION = 1
 
 # ============================================================================
 # Finishing
