@@ -14,8 +14,8 @@ requirements and the plan, and once more after that. Every finding below was
 shown with a failing case and is fixed in the specification. Findings R1 to
 R16 come from the first review and S1 to S5 from the second. A status of
 "passes" means that the covering run, bench or check exists and passes on the
-current RTL or placed database. A status of "planned" means that it has not
-run yet.
+current RTL or the latest database of the level. A status of "fails" names
+what misses, and "not run" means that the run it needs has not been made.
 
 The findings are listed below.
 
@@ -57,8 +57,8 @@ The findings are listed below.
      - A 21.6 um SRAM in R0 leaves 1.4 um of rows in a 23 um band, and a cut through it carries about 350 nets on about 370 tracks.
      - serious
      - First fixed by turned macros, which S1 ruled out. Now fixed by the SRAM groups at the slice ends of S1 and a slice of 26.2 um.
-     - Floorplan check, runs 01, 03 and 04. Run 04 still finds 2,725 congested routing cells over the inner SRAMs, where cell stores spread out of their channels. The fenced channels that follow have not run yet.
-     - passes, congestion open
+     - Floorplan check, runs 01, 03, 04, 06 and 07. The fenced channels hold the cell stores, but the first route of run 13 still overflows by 61,012 over the inner SRAMs, where the end-column pins and the write data cross on M6 alone.
+     - fails (routing)
    * - R6
      - A partner holds 6 credits when the core alone is reset. The core returns 16 more and the partner overruns the buffers.
      - serious
@@ -75,8 +75,8 @@ The findings are listed below.
      - With every AHB input registered first, ``ahb_hreadyout`` cannot depend on the transfer. A read completes early or an IDLE gets a wait state.
      - serious
      - Two or three levels of decode are allowed before the AHB registers.
-     - ``test=ahb``, with the bus master failing a wait state outside a transfer. Timing of the ``ahb_`` inputs is planned.
-     - passes (bench), timing planned
+     - ``test=ahb``, with the bus master failing a wait state outside a transfer. Timing of the ``ahb_`` inputs needs the routed top, which run 13 did not reach.
+     - passes (bench), timing not run
    * - R9
      - The slot counter runs free from reset, every later ``sos`` is off its boundary and is ignored, and dispatch never starts.
      - serious
@@ -93,8 +93,8 @@ The findings are listed below.
      - The top mesh fed at a 50 um pitch drops 2.3 to 3.0 % against a 2.0 % share, while a slice drops about 0.2 %.
      - serious
      - 2.5 % to the top and 0.5 % to a slice, with feed points at most 45 um apart per rail.
-     - ``signoff`` ir at both levels
-     - planned
+     - ``signoff`` ir at both levels and ``make check-ir-sum``. The feed points stand 43.2 um apart on each M9 strap (``make power-sources``). The slice's drop is in its whole run; the top has no routed layout yet.
+     - slice run, top not run
    * - R12
      - A continuation with a wrong destination joins another packet at its output.
      - minor
@@ -111,20 +111,20 @@ The findings are listed below.
      - The north band was 54 % full before taps and tree, and the south band nearly empty.
      - minor
      - Per-input logic is split between the bands, each at most about 50 % before taps, and sized again at depth 32.
-     - Floorplan check of the top, run 05: north band 41.9 %, south band 29.8 % after global placement
-     - passes
+     - Floorplan check of the top, run 05: north band 41.9 %, south band 29.8 % after global placement. After the clock tree and its hold repair, ``make check-phys`` finds the north band at 66.1 % (run 12).
+     - fails after the tree
    * - R15
      - Top chains of at most 2,000 flops cannot hold the top's about 8,000 flops in the planned chain count.
      - minor
      - At most 2,500 flops per chain, and the chain count follows the flop count. The top has five chains for its 11,744 flops, after four chains of 2,936 failed the floorplan check in run 05.
-     - Scan shift simulation through every chain, and the floorplan check of the top, not run since
-     - planned
+     - ``make check-scan-shift`` on the netlists of the slice with its tree and the placed top: 21 chains, the longest 2,383 flops. ``make check-floorplan-core``.
+     - passes
    * - R16
      - The change of ``scan_en`` between shift and capture was never timed.
      - minor
      - In mode ``shift`` it is an ordinary input with a 4 ns budget. It is held at 0 only in ``func``.
-     - ``signoff`` timing, mode ``shift``
-     - planned
+     - ``signoff`` timing, mode ``shift``, in the slice's whole run. The flow now buffers ``scan_en`` as an ordinary input (run 11).
+     - slice run, top not run
    * - S1
      - Turned SRAMs cannot be built, because the fins of a finFET process run one way. The abstracts have no transistors, so placement, DRC and LVS would all pass.
      - serious

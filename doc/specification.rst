@@ -1026,12 +1026,18 @@ figure.
 Every flop is a scan flop. ASAP7 ``SDFH`` has only a QN output, so every
 chain inverts at each flop and a shifted pattern arrives inverted when the
 chain length is odd. No chain holds more than 2,500 flops. A slice has four
-chains, 4 x 2,057 for its 8,229 flops (run 03). The top has five chains of its
-own for its 11,744 flops, about 2,350 each. Run 05 found four too few, at
-2,936 flops a chain. The core's ``scan_in[20:0]`` and ``scan_out[20:0]`` carry
+chains of 2,068 and 2,069 flops for its 8,274 flops, and the top has five
+chains of its own of 2,383 flops for its 11,915 flops (``make
+check-scan-shift`` on the netlists of the placed top and the slice with its
+tree). Run 05 found four chains too few for the top. The core's ``scan_in[20:0]`` and ``scan_out[20:0]`` carry
 the top's chains on bits 0 to 4 and the chains of slice k on bits 5+4k to
 8+4k. The chains are stitched after placement, and ``scan_out`` is tied low
 in the RTL.
+
+The stitching orders the flops by place only, so 14 of the 21 chains end on
+a flop without reset, and their ``scan_out`` is unknown after reset in mode
+``func`` (``make check-four-state``). The next stitching must end every chain
+on a flop with a reset, or gate ``scan_out`` with ``scan_en``.
 
 Shift runs at 100 MHz in mode ``shift``. There ``scan_en`` is an ordinary
 input with its 4 ns budget, so its change at every scan mux and clock-gate
@@ -1201,11 +1207,23 @@ core    ``sf_route_se.sv:278``, owner update on    equivalent: a one-cell grant
                                                    not read
 ======  =========================================  ================================
 
-15.5 Not Yet Run
-----------------
+15.5 Layout Results and Not Yet Run
+-----------------------------------
 
-The testbench has not run on a netlist, so the loop has not been measured on
-the final netlist. The scan shift simulation through every chain, the
-four-state simulation of the control outputs after reset,
-equivalence, timing in both modes with extracted parasitics and static IR
-drop have not run on a routed layout.
+The RTL is frozen from commit 5c5c041 on. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit. One is known:
+synthesis merges the sixteen ``ing_ready`` registers into one, and each port
+must keep its own, as the slot strobes do.
+
+The slice has been routed once and signed off whole (runs 13 and 14). Its
+function and logic checks pass on the final netlist, including the testbench
+at gate level and equivalence, and its layout misses are listed in
+``signoff/pending``: routing violations, DRC, LVS shorts, setup by 129 ps and
+hold by 16 ps, port skew, slew, and an IR drop of 0.547 % against the 0.5 %
+share. The top has no detailed route, so nothing that needs its final
+netlist or layout has run: equivalence, layout checks, timing with extracted
+parasitics, IR drop, flat timing with extracted parasitics, the bus plan
+check and the netlist simulations on routed netlists. The scan shift, the
+four-state simulation and the loop ran on the netlists of the slice with its
+tree and the placed top, where the scan shift passes, the loop is 14 cycles
+and 15 ``scan_out`` bits are unknown after reset.

@@ -297,3 +297,29 @@ power-sources: $(BUILD)/sf_core/floorplan.done
 	$(call orfs,sf_core,early) run RUN_SCRIPT=$(ROOT)/flow/scripts/power_sources.tcl \
 	  SOURCES_DB=2_floorplan.odb SOURCES_FILE=$(ROOT)/signoff/sf_core_sources.toml \
 	  RUN_LOG_NAME_STEM=power_sources > $(BUILD)/sf_core/logs/power_sources.log 2>&1
+
+# ============================================================================
+# Pictures of the routed levels
+# ============================================================================
+
+# Cells and macros of a level after global or detailed routing, with the
+# overflowing routing cells of its global route over them
+$(BUILD)/%/reports/grt.png: $(BUILD)/%/grt.done flow/scripts/layout_boxes.tcl flow/scripts/draw_layout.py
+	@mkdir -p $(@D)
+	$(call orfs,$*,cts) run RUN_SCRIPT=$(ROOT)/flow/scripts/layout_boxes.tcl \
+	  LAYOUT_DB=$(BUILD)/$*/grt.odb LAYOUT_BOXES=$(@D)/grt.boxes \
+	  RUN_LOG_NAME_STEM=layout_boxes_grt > $(BUILD)/$*/logs/layout_boxes_grt.log 2>&1
+	$(PYTHON_EXE) flow/scripts/draw_layout.py $(@D)/grt.boxes $@ 1600 \
+	  $(BUILD)/$*/orfs/reports/asap7/$*/$(FLOW_VARIANT)/congestion.rpt
+
+$(BUILD)/%/reports/routed.png: $(BUILD)/%/final.done flow/scripts/layout_boxes.tcl flow/scripts/draw_layout.py
+	@mkdir -p $(@D)
+	$(call orfs,$*) run RUN_SCRIPT=$(ROOT)/flow/scripts/layout_boxes.tcl \
+	  LAYOUT_DB=$(BUILD)/$*/final.odb LAYOUT_BOXES=$(@D)/routed.boxes \
+	  RUN_LOG_NAME_STEM=layout_boxes_routed > $(BUILD)/$*/logs/layout_boxes_routed.log 2>&1
+	$(PYTHON_EXE) flow/scripts/draw_layout.py $(@D)/routed.boxes $@ 1600 \
+	  $(BUILD)/$*/orfs/reports/asap7/$*/$(FLOW_VARIANT)/congestion.rpt
+
+.PHONY: pictures-slice pictures-core
+pictures-slice: $(BUILD)/sf_slice/reports/routed.png
+pictures-core: $(BUILD)/sf_core/reports/grt.png

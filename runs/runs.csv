@@ -16,3 +16,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 09,sf_core,global placement (failed),,,,,,,09_top_port_fences.rst
 10,sf_core,global placement,-0.243,-17.877,ideal clock,13811 congested gcells (unlegalized),,76805,10_top_repair.rst
 11,sf_slice,clock tree and repair,0.002,,0.000,,,,11_slice_clock_tree.rst
+12,sf_core,clock tree and repair,0.000,,-0.143,,,,12_top_clock_tree.rst
+13a,sf_slice,global route,-0.027,-0.038,-0.014,61012,,,13_first_route.rst
+13b,sf_slice,detailed route (iterations 0 and 1),,,,,87543,,13_first_route.rst
+13c,sf_core,global route,-0.518,-43.546,-0.217,351521,,,13_first_route.rst
+13d,sf_core,detailed route (stopped in iteration 0),,,,,,,13_first_route.rst

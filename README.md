@@ -9,89 +9,113 @@ partitions (`sf_slice`, 16 bits each) switch every cell through four stages of
 holds the pin registers, the per-input queue control, the acknowledge compare,
 the egress merge, the two 256x64 schedule tables and an AHB-Lite slave.
 
-![placed top, run 10](runs/10_top_placed.png)
+![routed slice, run 13](runs/13_slice_routed.png)
 
 The design is described in `doc/specification.rst`, its ports and registers
 in `doc/interface.rst`, and the review findings in `doc/design_review.rst`.
 
-**The design is not signed off.** The trial netlist is placed at both levels;
-clock trees, routing, GDS and the whole sign-off run have not been done yet.
+**The design is not signed off.** The first full pass took the slice
+through clock tree, global and detailed routing and GDS, and the top through
+its clock tree and global routing. The slice layout is dirty: its global
+route overflows and detailed routing was stopped after two iterations with
+violations left. The top has no detailed route, because its nets must cross
+the slices on M7 alone and its global route overflowed by about 350,000
+(run 13). `signoff` has run whole on both levels; every miss is listed in
+`signoff/pending`.
+
+**RTL freeze.** The RTL is frozen from commit 5c5c041 on. A later RTL change needs a reason from a report, a review or a
+failing test, named in its commit. One such change is known: the sixteen
+`ing_ready` registers were merged into one by synthesis, and each port must
+keep its own, as the slot strobes now do.
 
 ## Targets and results
 
 The targets below come from the requirements and the sign-off limits. Every
-figure names the run that made it; run records are in `runs/` and the run
-table is `runs/runs.csv`. Timing figures are at the slow corner (SS, 0.63 V,
-100 C) with scan flops, 5 % derate, 30 ps setup uncertainty and ideal clocks,
-and rest on the typical-only SRAM views, so they are estimates until the
-clock trees and extracted parasitics exist.
+figure names the run that made it; run records are in `runs/`, the run table
+is `runs/runs.csv`, and the whole sign-off runs are in `runs/signoff.csv`.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with scan flops, 5 % derate
+and 30 ps setup uncertainty, and rests on the typical-only SRAM views, so
+every timing figure is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Fabric clock, slice placed | 1.0 GHz, slack >= -0.050 ns at this stage | +0.000 ns after repair; -0.279 ns at global route | runs 07 |
-| Fabric clock, top placed | 1.0 GHz, slack >= -0.050 ns at this stage | -0.243 ns before repair (not met) | run 10 |
-| Loop from dispatch to next decision | at most 16 cycles | 14 cycles (RTL, LOOP register) | bench, test=workload |
+| Fabric clock, slice, extracted | 1.0 GHz at SS, hold at FF | setup -129.3 ps, hold -16.1 ps | run 14 (signoff) |
+| Fabric clock, slice at global route | 1.0 GHz | -26.7 ps setup, -13.6 ps hold | run 13 |
+| Fabric clock, top at global route | 1.0 GHz | -517.6 ps setup, -217.0 ps hold, no repair | run 13 |
+| Top clock tree, hold after repair | met | -143 ps (gated dispatch registers) | run 12 |
+| Slice routing | no overflow, no violation | 61,012 overflow; 58,455 router violations, 6,646 DRC markers and 263 LVS shorts after two iterations | runs 13, 14 |
+| Top routing | no overflow, no violation | about 350,000 overflow, no detailed route | run 13 |
+| Loop from dispatch to next decision | at most 16 cycles | 14 cycles on RTL; 14 on the placed netlists | bench; `make check-loop-netlist` |
 | Offered load at 40 % | at least 39.5 % | 40.00 % | bench, test=workload |
 | Accepted over offered | at least 0.99 | 1.003 (40.13 / 40.00) | bench, test=workload |
 | Order per input, output and priority | kept | kept in all ten runs | bench |
-| SLVT share | at most 28 % of cells | 8.9 % slice, 10.8 % top | runs 07, 10 |
-| Starting utilization of the slice | 48 % | 48.0 % | run 03 |
-| Strip aspect | 5:1 | 681.7 x 136.1 um, 5.0 | run 08 |
-| Channel width at the top | at most 10 um | 4.32 um | run 08 |
-| Top bands before the tree | about 50 % | north 44.7 %, south 26.7 % | run 08 |
-| Cells per slice, at the top | estimates 20,500 and 19,000 | 31,609 and 47,783 after synthesis | runs 02, 02a, rtl fix of run 07 |
-| Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | signoff in CI, commit 2e2e80e |
-| Mutants caught, slice | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff in CI, commit 2e2e80e |
-| Static IR drop | 3 % per rail (2.5 % top, 0.5 % slice) | not run | |
-| Setup and hold, both modes, extracted | met at every corner | not run (no routed layout) | |
+| Coverage, lines and branches | at least 90 % | 100 % at both levels (one exclusion at the top) | signoff in CI |
+| Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff, commit 5c5c041 |
+| Mutants caught, slice | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff, commit 5c5c041 |
+| SLVT share | at most 28 % of cells | 8.4 % slice, 8.7 % top, 8.5 % core (after the trees) | `make check-phys` |
+| North band after the tree | at most 55 % | 66.1 % (hold buffers) | `make check-phys`, run 12 |
+| Channel width at the top | at most 10 um | 4.32 um | `make check-phys` |
+| Slice clock insertion and skew | budgets of section 12 | 371 ps mean arrival; port registers 63.7 ps from the mean (limit 50 ps) | run 14 (signoff) |
+| Slice power in the workload | none | 86.6 mW, 54.8 mW of it in the SRAMs | run 14 (signoff) |
+| Static IR drop | 3 % per rail (2.5 % top, 0.5 % slice) | 0.547 % VSS, 0.520 % VDD in the slice; top not run | run 14 (signoff) |
+| Scan shift through all 21 chains | every chain | passes on the placed netlists, longest chain 2,383 flops | `make check-scan-shift` |
+| Control outputs known after reset | no unknown | 15 `scan_out` bits unknown in mode func | `make check-four-state` |
+| Cells per slice, at the top | estimates 20,500 and 19,000 | 38,052 and 48,378 after synthesis | run 11, run 12 |
 
-The figures are those of the runs recorded up to commit 2e2e80e.
+The figures are those of the runs recorded up to this commit. The routed
+slice and the whole sign-off runs used the flow of commit 0ef1049 and the
+RTL of commit 5c5c041. The netlist checks ran on the slice with its tree and
+the placed top, not on routed netlists, and flat timing has run only on
+placement estimates of earlier trees of both levels.
 
 ## Closed and open
 
 Closed:
-- Specification, interface and review table (`doc/`), with the second
-  review's five cases (S1 to S5) settled and covered.
-- RTL of both levels at full size: 16 ports, four slices, 34 SRAM macros,
-  queue depth 16 (the choice is recorded in `runs/02a_queue_depth.rst`).
-- Reference model and the self-checking testbench with ten runs, all passing on
-  the RTL; unit benches for R1 and R2; Murphi models of the packet rules and
-  the slot pipeline (`make model`), whose four findings are fixed in the
-  specification and have directed cases.
-- Constraints by level and mode, sign-off configurations, slice port budgets.
-- Flow through placement of both levels on the designed floorplan, with the
-  floorplan check in CI.
-- `make ci` passes from a clean clone with an empty HOME (19 min 46 s for
-  commit 379f1c7, and again for commit 2e2e80e).
+- Specification, interface and review table (`doc/`).
+- RTL of both levels at full size, frozen; reference model and the
+  self-checking testbench with ten runs; unit benches; two Murphi models
+  (`make model`).
+- Coverage of 100 % of lines and branches at both levels, in CI.
+- Flow from RTL to GDS for both levels in `make`, with content-keyed stages:
+  synthesis, scan, floorplan, power grid, placement, clock tree (SRAMs and
+  clock gates hung on the register tree), global and detailed routing,
+  finishing, GDS, and the slice views for the top from the placed, the
+  clock-tree and the routed slice.
+- The project's own checks for what `signoff` does not measure, each with a
+  bad input that it rejects (`make own-checks`, `make own-checks-fail`).
 
-Open (each miss is listed in `signoff/pending` with its reason):
-- Top placed timing misses the -0.050 ns target (-0.243 ns before repair,
-  run 10). The worst paths start at a per-port register that synthesis merged
-  into one for all sixteen ports; the fix is to keep the copies apart.
-- Slice global route: -0.279 ns and 9,125 congested routing cells over the end
-  groups (run 07). Outputs 0 to 3 and 12 to 15 have their pins above the SRAM
-  groups, and `slot_start` and `sched` run 600 um to the far end in one cycle.
-- Clock trees, routing, GDS, the whole `signoff run` at both levels, flat
-  timing, IR drop, the scan shift simulation, the four-state simulation and
-  coverage have not been run.
-- Cell counts are well above the estimates at both levels (run 02a).
+Open (each miss is listed in `signoff/pending` with its figure and cause):
+- Slice congestion over the SRAM end groups: 61,012 overflow at global route
+  and 58,455 router violations. The end-column pins and the write data
+  cross the inner SRAMs on M6 alone.
+- Top routing: the top's port logic drifts up to three columns from its slice
+  pins, and every move along the strip must be made in the 4.32 um channels
+  or the bands. The top has no detailed route, GDS or layout checks.
+- Top clock tree: hold is not closed (-143 ps after repair); the ungated
+  registers alone spread over 160 ps, and the gated registers have no tree
+  below their gates.
+- The north band reaches 66.1 % after hold repair.
+- `scan_out` of 14 chains ends on a flop without reset.
+- Flat timing with extracted parasitics, IR drop of the top and the loop on
+  the final netlists wait for a routed top.
 
 ## Tools and commands
 
 The project needs the installed `signoff` command (the project's sign-off),
-OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD,
-Yosys with `read_slang`, Verilator, and, for `make model` only, Debian's
-`rumur`. No other kit is used.
+OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD and
+OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and, for
+`make model` only, Debian's `rumur`. No other kit is used.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks of both levels (lock, design, bench, mutants), unit benches, the slice through global placement with its gate, the floorplan check and its bad input, the top's synthesis, and `signoff --early` at both levels |
+| `make ci` | the test command: sign-off function checks of both levels (lock, design, bench, mutants, coverage), unit benches, the slice through global placement with the floorplan check and its bad input, the top's synthesis, and `signoff --early` at both levels |
 | `make test` | unit benches of the slice (R1) and the egress merge (R2), and the top-level bench through `signoff` |
 | `make model` | the two Murphi models (outside CI) |
-| `make place-slice`, `make repair-slice` | slice through global placement, and through timing repair |
-| `make place-core`, `make repair-core` | the same for the top, with the placed slice's views |
-| `make check-floorplan`, `make check-floorplan-fails` | floorplan and scan check of the placed slice, and its rejection of `tests/cases/floorplan_damage.tcl` |
-| `signoff run signoff/sf_core.toml` | the whole sign-off of a level (`sf_slice` first) |
+| `make layout` | both levels from a clean checkout to GDS, the slice first |
+| `make signoff` | `make layout`, then `signoff run` on both levels (recorded in `runs/signoff.csv`) and `make own-checks` |
+| `make final-slice`, `make final-core` | one level to GDS; `make cts-slice`, `grt-slice`, `route-slice` and the `-core` forms stop earlier |
+| `make own-checks` | floorplan, scan shift, four-state, loop on the netlists, SLVT, utilization, channels, bus plan, IR sum, flat timing and clock levels |
+| `make power-sources` | writes the M9 feed points of the top (`signoff/sf_core_sources.toml`) |
 
 `.ci/run` installs what CI needs and calls `make ci`. Build outputs go to
 `build/`, which is never committed; a stage is rebuilt when the content of
