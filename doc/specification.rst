@@ -1034,10 +1034,15 @@ the top's chains on bits 0 to 4 and the chains of slice k on bits 5+4k to
 8+4k. The chains are stitched after placement, and ``scan_out`` is tied low
 in the RTL.
 
-The stitching orders the flops by place only, so 14 of the 21 chains end on
-a flop without reset, and their ``scan_out`` is unknown after reset in mode
-``func`` (``make check-four-state``). The next stitching must end every chain
-on a flop with a reset, or gate ``scan_out`` with ``scan_en``.
+The stitching orders the flops by place only, so most chains end on a flop
+without reset. On the netlists of the first pass 15 ``scan_out`` bits were
+unknown after reset in mode ``func`` (``make check-four-state``). The top
+therefore drives each of its 21 ``scan_out`` ports through an AND with
+``scan_en`` (``flow/sf_core/post_global_place.tcl``, cells
+``scan_out_gate_<k>``): the port is 0 while ``scan_en`` is 0, as the RTL ties
+it, and carries the chain in shift. This covers the slices' chains too, since
+they leave the core through the same ports; the slices' own ``scan_out`` pins
+stay ungated inside the core.
 
 Shift runs at 100 MHz in mode ``shift``. There ``scan_en`` is an ordinary
 input with its 4 ns budget, so its change at every scan mux and clock-gate
@@ -1211,9 +1216,11 @@ core    ``sf_route_se.sv:278``, owner update on    equivalent: a one-cell grant
 -----------------------------------
 
 The RTL is frozen from commit 5c5c041 on. A later RTL change needs a reason
-from a report, a review or a failing test, named in its commit. One is known:
-synthesis merges the sixteen ``ing_ready`` registers into one, and each port
-must keep its own, as the slot strobes do.
+from a report, a review or a failing test, named in its commit. One has been
+made since: synthesis had merged the sixteen ``ing_ready`` registers into
+one (netlist of the placed top, run 12), and ``rtl/sf_queue_ctrl.sv`` now
+keeps each port's register with ``(* keep *)``, as the slot strobes were
+kept (run 15).
 
 The slice has been routed once and signed off whole (runs 13 and 14). Its
 function and logic checks pass on the final netlist, including the testbench

@@ -3,6 +3,8 @@
 # ============================================================================
 
 FLOW_THREADS ?= 8
+# The top's clock tree, global and detailed routing run on 12 threads
+FLOW_THREADS_sf_core ?= 12
 FLOW_VARIANT ?= base
 FLOW_TIMEOUT ?= 4h
 
@@ -12,7 +14,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 orfs = timeout $(FLOW_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/orfs \
-  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS)) DONT_USE_CELLS='$(DONT_USE)' \
   SF_SLICE_VIEWS=$(BUILD)/sf_slice/$(2)
 results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/$(FLOW_VARIANT)
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
@@ -43,13 +45,17 @@ endef
 
 # The top reads the slice as a block, from an abstract and one Liberty model
 # per corner. It is floorplanned and placed with the views of the placed
-# slice, and built and routed with those of the slice with its clock tree, so
-# that it can start while the slice is routed. Sign-off reads the views of the
-# routed slice.
+# slice, so that it can start while the slice is built. Its tree is built and
+# routed with the views of the routed slice, because the views of the slice
+# with its tree gave a clock latency about 40 ps longer than the routed
+# slice's, and a top balanced to them misses hold against the final views.
+# Sign-off reads the views of the routed slice too.
 slice_views = $(1)/sf_slice.lef $(1)/sf_slice_SS.lib $(1)/sf_slice_TT.lib $(1)/sf_slice_FF.lib
 views_sf_core := $(call slice_views,$(BUILD)/sf_slice/early)
-cts_views_sf_core := $(call slice_views,$(BUILD)/sf_slice/cts)
+cts_views_sf_core := $(call slice_views,$(BUILD)/sf_slice)
 final_views_sf_core := $(call slice_views,$(BUILD)/sf_slice) $(BUILD)/sf_slice/final.gds
+# Views folder for the stages from the tree on (the slice reads none)
+tree_views = $(if $(filter sf_core,$(1)),,cts)
 
 $(foreach level,sf_slice sf_core,\
   $(call write_key,$(level),synth,sha1sum $(call rtl_files,$(level)) constraints/$(level)_func.sdc \
@@ -61,7 +67,8 @@ $(foreach level,sf_slice sf_core,\
     flow/scripts/pin_util.tcl \
     $(wildcard $(views_$(level))); $(call config_section,$(level),Floorplan)) \
   $(call write_key,$(level),place,sha1sum $(BUILD)/$(level)/keys/floorplan; \
-    sha1sum flow/scripts/scan_stitch.tcl flow/scripts/post_global_place.tcl; \
+    sha1sum flow/scripts/scan_stitch.tcl flow/scripts/post_global_place.tcl \
+      $(wildcard flow/$(level)/post_global_place.tcl); \
     $(call config_section,$(level),Placement)) \
   $(call write_key,$(level),cts,sha1sum $(BUILD)/$(level)/keys/place; \
     sha1sum flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl $(wildcard flow/$(level)/*_cts.tcl) \
@@ -123,24 +130,24 @@ $(BUILD)/%/place.done: $(BUILD)/%/global_place.done
 # the repaired one takes its place.
 $(BUILD)/%/cts.done: $(BUILD)/%/keys/cts $(BUILD)/%/place.done
 	cp $(call results,$*)/3_6_place_repair_timing.odb $(call results,$*)/3_place.odb
-	$(call orfs,$*,cts) do-4_1_cts do-4_cts > $(BUILD)/$*/logs/cts.log 2>&1
+	$(call orfs,$*,$(call tree_views,$*)) do-4_1_cts do-4_cts > $(BUILD)/$*/logs/cts.log 2>&1
 	cp $(call results,$*)/4_cts.odb $(BUILD)/$*/cts.odb
 	touch $@
 
-$(BUILD)/sf_core/cts.done: $(BUILD)/sf_slice/cts_views.done
+$(BUILD)/sf_core/cts.done: $(BUILD)/sf_slice/views.done
 
 # ============================================================================
 # Routing
 # ============================================================================
 
 $(BUILD)/%/grt.done: $(BUILD)/%/keys/route $(BUILD)/%/cts.done
-	$(call orfs,$*,cts) run RUN_SCRIPT=$(ROOT)/flow/scripts/global_route.tcl \
+	$(call orfs,$*,$(call tree_views,$*)) run RUN_SCRIPT=$(ROOT)/flow/scripts/global_route.tcl \
 	  RUN_LOG_NAME_STEM=5_1_grt > $(BUILD)/$*/logs/grt.log 2>&1
 	cp $(call results,$*)/5_1_grt.odb $(BUILD)/$*/grt.odb
 	touch $@
 
 $(BUILD)/%/route.done: $(BUILD)/%/keys/detail $(BUILD)/%/grt.done
-	$(call orfs,$*,cts) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	$(call orfs,$*,$(call tree_views,$*)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  > $(BUILD)/$*/logs/route.log 2>&1
 	cp $(call results,$*)/5_route.odb $(BUILD)/$*/route.odb
 	touch $@
@@ -306,7 +313,7 @@ power-sources: $(BUILD)/sf_core/floorplan.done
 # overflowing routing cells of its global route over them
 $(BUILD)/%/reports/grt.png: $(BUILD)/%/grt.done flow/scripts/layout_boxes.tcl flow/scripts/draw_layout.py
 	@mkdir -p $(@D)
-	$(call orfs,$*,cts) run RUN_SCRIPT=$(ROOT)/flow/scripts/layout_boxes.tcl \
+	$(call orfs,$*,$(call tree_views,$*)) run RUN_SCRIPT=$(ROOT)/flow/scripts/layout_boxes.tcl \
 	  LAYOUT_DB=$(BUILD)/$*/grt.odb LAYOUT_BOXES=$(@D)/grt.boxes \
 	  RUN_LOG_NAME_STEM=layout_boxes_grt > $(BUILD)/$*/logs/layout_boxes_grt.log 2>&1
 	$(PYTHON_EXE) flow/scripts/draw_layout.py $(@D)/grt.boxes $@ 1600 \
@@ -322,4 +329,17 @@ $(BUILD)/%/reports/routed.png: $(BUILD)/%/final.done flow/scripts/layout_boxes.t
 
 .PHONY: pictures-slice pictures-core
 pictures-slice: $(BUILD)/sf_slice/reports/routed.png
-pictures-core: $(BUILD)/sf_core/reports/grt.png
+pictures-core: $(BUILD)/sf_core/reports/grt.png $(BUILD)/sf_core/reports/routed.png
+
+# ============================================================================
+# Clock arrivals of the top after its tree
+# ============================================================================
+
+ARRIVAL_DB ?= $(BUILD)/sf_core/cts.odb
+
+.PHONY: report-clock-arrivals
+report-clock-arrivals:
+	$(call orfs,sf_core) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_clock_arrivals.tcl \
+	  ARRIVAL_DB=$(ARRIVAL_DB) RUN_LOG_NAME_STEM=clock_arrivals FLOW_THREADS_sf_core=2 \
+	  > $(BUILD)/sf_core/logs/clock_arrivals.log 2>&1
+	sed -n '/^Registers /,/^dispatch /p' $(BUILD)/sf_core/logs/clock_arrivals.log

@@ -147,7 +147,10 @@ module sf_queue_ctrl
   end
 
   // The stage 3 copy of the reset drops ing_ready one cycle ahead of the local
-  // stage, so that the partner sees it within four cycles of the pin.
+  // stage, so that the partner sees it within four cycles of the pin. Each
+  // port keeps its own copy, which synthesis would otherwise merge into one
+  // register for all sixteen ports.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset | ~rst_n) begin
       ing_ready <= 1'b0;

@@ -16,6 +16,9 @@ SLICES = 4
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUFx|HB\dx)")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)")
+# The top gates each scan_out port with scan_en, which is 1 in shift
+SHIFT_GATE = re.compile(r"^AND2x")
+SHIFT_ENABLE = "scan_en"
 
 
 class Broken(Exception):
@@ -47,6 +50,23 @@ class Level:
                 for index, bit in enumerate(reversed(bits)):
                     self.driver[bit] = ("cell", instance, pin, index)
 
+    def is_shift_enable(self, net):
+        """True where net is the scan_en port, directly or through buffers."""
+        for _ in range(64):
+            found = self.driver.get(net)
+            if found is None:
+                return False
+            if found[0] == "port":
+                return found[1] == SHIFT_ENABLE
+            if found[0] == "assign":
+                net = found[1]
+                continue
+            instance = found[1]
+            if not BUFFER.match(instance.master):
+                return False
+            net = instance.pins["A"][0]
+        return False
+
     def trace(self, net, cross):
         """Walks back from net to an input port. Returns the port bit, the flops in
         shift order and the count of inverters. cross(instance, pin, index) walks
@@ -76,6 +96,10 @@ class Level:
             elif BUFFER.match(instance.master) or INVERTER.match(instance.master):
                 inverters += bool(INVERTER.match(instance.master))
                 net = instance.pins["A"][0]
+            elif SHIFT_GATE.match(instance.master) and self.is_shift_enable(instance.pins["B"][0]):
+                net = instance.pins["A"][0]
+            elif SHIFT_GATE.match(instance.master) and self.is_shift_enable(instance.pins["A"][0]):
+                net = instance.pins["B"][0]
             else:
                 crossed = cross(instance, pin, found[3])
                 if crossed is None:

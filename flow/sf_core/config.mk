@@ -87,7 +87,8 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 
-export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
+# Chains as in the slice, then every scan_out port gated with scan_en
+export POST_GLOBAL_PLACE_TCL  = $(LEVEL_DIR)/post_global_place.tcl
 export SF_SCAN_CHAINS         = 0 1 2 3 4
 
 # ============================================================================
@@ -102,6 +103,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SF_FLOW_SDC            = $(PROJECT_ROOT)/constraints/sf_core_func.sdc
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 15
+# Setup repair only after the tree; hold waits for a balanced tree
+# (post_cts.tcl, run 15)
+export SF_CTS_HOLD_REPAIR     = 0
 
 # ============================================================================
 # Routing
@@ -112,13 +116,23 @@ export HOLD_SLACK_MARGIN      = 15
 # measured. Thirty congestion passes and the repair after global routing took
 # over an hour on the slice and left 61,628 overflow (run 13).
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 5 -allow_congestion -verbose
+# The global router blocked M7 over the slices while it was the highest
+# routing layer; routing globally up to M8 with no capacity there frees it.
+export SF_GRT_SHADOW_LAYER          = M8
+# No repair on the routed guides in this pass: on the second tree's route it
+# had worked through 830 moves in seven minutes without improving the worst
+# path (-661.9 ps at g_port[1].u_queue_ctrl.timer_expire) when it was stopped.
+export SF_GRT_REPAIR                = 0
+# Clock nets route with the default rule (see global_route.tcl)
+export SF_GRT_NO_NDR                = 1
 
 # ============================================================================
 # Detailed routing
 # ============================================================================
 
-# First pass: the router stops after iterations 0 and 1. On the congested
-# slice iteration 0 alone took 40 minutes and left 256,441 violations.
+# Iterations 0 and 1, as on the slice. The top's second global route still
+# overflowed by about 48,000, mostly at the west end of the slices, and on the
+# slice with 61,012 two iterations took 90 minutes.
 export DETAILED_ROUTE_END_ITERATION = 1
 
 # ============================================================================

@@ -71,16 +71,43 @@ repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
 
 # Timing repair skipped by the stock step
+# The top's registers spread over about 200 ps after the tree, and hold repair
+# reached the resizer's buffer limit (RSZ-0060) in the second pass, with
+# 11,746 hold buffers and -453 ps left. Those buffers raised the global
+# route's demand by half and its overflow from 6,501 to 50,590. Hold is
+# therefore left to a balanced tree (SF_CTS_HOLD_REPAIR = 0 repairs setup
+# only); where hold repair runs and reaches the limit, the buffers it
+# inserted stay, the stop is reported, and the flow goes on.
+proc repair_within_limit { args } {
+  if { [catch { repair_timing_helper {*}$args } message] } {
+    if { ![string match *RSZ-0060* $message] } {
+      error $message
+    }
+    utl::warn FLW 938 "Repair stopped at the buffer limit: $message"
+    return 0
+  }
+  return 1
+}
 estimate_parasitics -placement
-repair_timing_helper
+set hold_repair [expr { ![info exists ::env(SF_CTS_HOLD_REPAIR)] || $::env(SF_CTS_HOLD_REPAIR) }]
+if { $hold_repair } {
+  set within_limit [repair_within_limit]
+} else {
+  set within_limit 0
+  repair_within_limit -setup
+  utl::warn FLW 939 "Hold is not repaired after the tree (SF_CTS_HOLD_REPAIR = 0)."
+}
 detailed_placement
 
 # Hold in shift mode
-# With scan_en at 0 the scan inputs of the flops are not timed, so hold is
-# repaired once more with scan_en at 1.
-set_case_analysis 1 [get_ports scan_en]
-estimate_parasitics -placement
-repair_timing_helper -hold
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
+# The case of scan_en decides which checks of the scan inputs apply, so hold
+# is repaired once more with scan_en at 1. Where the first repair reached the
+# buffer limit, or did not run, this is skipped.
+if { $within_limit } {
+  set_case_analysis 1 [get_ports scan_en]
+  estimate_parasitics -placement
+  repair_within_limit -hold
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+}
 check_placement -verbose

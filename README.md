@@ -21,12 +21,15 @@ route overflows and detailed routing was stopped after two iterations with
 violations left. The top has no detailed route, because its nets must cross
 the slices on M7 alone and its global route overflowed by about 350,000
 (run 13). `signoff` has run whole on both levels; every miss is listed in
-`signoff/pending`.
+`signoff/pending`. A second pass of the top (run 15) found that the global
+router had blocked M7 over the slices, and freed it; its tree and global
+route are recorded there, and its detailed route follows.
 
-**RTL freeze.** The RTL is frozen from commit 5c5c041 on. A later RTL change needs a reason from a report, a review or a
-failing test, named in its commit. One such change is known: the sixteen
-`ing_ready` registers were merged into one by synthesis, and each port must
-keep its own, as the slot strobes now do.
+**RTL freeze.** The RTL is frozen from commit 5c5c041 on. A later RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit. One has been made since: `rtl/sf_queue_ctrl.sv` keeps the sixteen
+`ing_ready` registers apart with `(* keep *)`, because the netlist of the
+placed top showed them merged into one (run 15).
 
 ## Targets and results
 
@@ -116,6 +119,7 @@ OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and, for
 | `make final-slice`, `make final-core` | one level to GDS; `make cts-slice`, `grt-slice`, `route-slice` and the `-core` forms stop earlier |
 | `make own-checks` | floorplan, scan shift, four-state, loop on the netlists, SLVT, utilization, channels, bus plan, IR sum, flat timing and clock levels |
 | `make power-sources` | writes the M9 feed points of the top (`signoff/sf_core_sources.toml`) |
+| `make report-clock-arrivals` | clock arrival at the top's registers after its tree, ungated, gated and dispatch registers apart (`ARRIVAL_DB` selects the database) |
 
 `.ci/run` installs what CI needs and calls `make ci`. Build outputs go to
 `build/`, which is never committed; a stage is rebuilt when the content of
