@@ -54,10 +54,10 @@ check-bus-plan-fails:
 	$(call phys_run,check_bus_plan,check_bus_plan_fails,$(PHYS_DB),$(PHYS_SLICE_DB)) \
 	  CHECK_DAMAGE=$(ROOT)/tests/cases/bus_plan_damage.tcl > $(PHYS_OUT)/check_bus_plan_fails.log 2>&1; \
 	  test $$? -ne 0
-	grep '^FAIL top wires over the slices on M7 only: .* on M5 over u_slice1' $(PHYS_OUT)/check_bus_plan_fails.log
-	grep '^FAIL no top cell inside a slice: .*stray_buffer inside u_slice2' $(PHYS_OUT)/check_bus_plan_fails.log
-	grep '^FAIL no feedthrough in sf_slice: .*wr_valid\[0\] to lock_expired' $(PHYS_OUT)/check_bus_plan_fails.log
-	grep '^FAIL column registers at the slice pins: .*u_slice0/ack_ok\[5\] behind 1 station' \
+	grep '^  problem: top wires over the slices on M7 only: .* on M5 over u_slice1' $(PHYS_OUT)/check_bus_plan_fails.log
+	grep '^  problem: no top cell inside a slice: .*stray_buffer inside u_slice2' $(PHYS_OUT)/check_bus_plan_fails.log
+	grep '^  problem: no feedthrough in sf_slice: wr_valid\[0\] to lock_expired' $(PHYS_OUT)/check_bus_plan_fails.log
+	grep '^  problem: column registers at the slice pins: u_slice0/ack_ok\[5\] behind 1 station' \
 	  $(PHYS_OUT)/check_bus_plan_fails.log
 
 # ============================================================================

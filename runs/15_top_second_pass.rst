@@ -172,3 +172,53 @@ vertical crossings over the eastern halves of the same two slices. Repair on the
 stopped after seven minutes and 830 moves that left the worst path at
 -661.9 ps, and is off in this pass (``SF_GRT_REPAIR = 0``). The route that
 went on to detailed routing is the same route without that repair.
+
+7. Detailed route
+=================
+
+Detailed routing ran iterations 0 and 1 on 12 threads in 1 hour 19 minutes
+(peak 24.6 GB) and ended with 13,004 violations, after 113,795 at the end of
+iteration 0. Antenna checks found no violation. The violations by kind and
+layer after iteration 1 (rows with most)::
+
+    Viol/Layer     M2    M3    M4    M5    M6    M7    V7    M8
+    Short         556   438   422    71   115   228    33  1727
+    Min Step        0     0     0     0     0     0     0  1300
+    Metal Spacing 166   619   209    42    23    65     0  1011
+    eolKeepOut   1245   628  1063   216    48   204     0     0
+
+The router put 8,086 um of signal wire on M8 (970,474 um in all), where the
+top has its supply mesh: 4,040 of the violations are on M8. The global route
+step had set the routing layers to M2-M8 for its shadow layer, and the
+database keeps the last setting, which the detailed router reads as its own
+range; no guide lay on M8, but the router is not held to the guides' layers.
+The route step therefore broke the layer plan (M8 and M9 carry supply only).
+``global_route.tcl`` now sets the range back to M2-M7 after the global
+route. No route has been made with that change yet: the route above was made
+with the flow of commit dc00f38 and was not repeated in this pass.
+
+8. Finish and the checks on the routed top
+==========================================
+
+Finishing and the GDS took 6 minutes; the flow's own extraction reads
+-650.6 ps setup and -101.8 ns of negative slack at the slow corner. Both
+levels now have a routed database and a GDS. The project's checks on the
+routed top (``make check-phys``, ``make check-bus-plan``):
+
+* SLVT share 13.1 % at the top, 8.4 % in the slice, 9.4 % over the core
+  (limit 28 %).
+* Utilization: north band 49.9 %, south band 36.3 %, west end 37.4 %,
+  channels 44.6 to 49.5 % (limit 55 %), with no hold buffers in this tree.
+* Channels 4.32 um, bands 9.12 and 9.17 um (limit 10 um).
+* Bus plan: all 3,192 top nets at the slice pins are routed, no top cell
+  stands in a slice, no slice path is a feedthrough and no column register
+  is behind a station. Top wires over the slices stay on M7 only for some:
+  13,484 shapes break that rule, 7,139 of them M8 wires and 6,144 vias from
+  M7 to M8 (the fault of section 7), 42 on M6 and 86 vias from M6 to M7,
+  and 73 on lower layers.
+
+``make check-bus-plan-fails`` had never run, since it needs a routed top. On
+this one its grep on the first problems of each line missed the injected M5
+wire, which was hidden behind the M8 problems. The check now prints every
+problem on a line of its own, and the target looks for the injected ones
+there; it then fails on all four injected faults as intended.

@@ -21,3 +21,10 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 13b,sf_slice,detailed route (iterations 0 and 1),,,,,87543,,13_first_route.rst
 13c,sf_core,global route,-0.518,-43.546,-0.217,351521,,,13_first_route.rst
 13d,sf_core,detailed route (stopped in iteration 0),,,,,,,13_first_route.rst
+15a,sf_core,global route of run 12's tree with M7 freed (no repair),-0.157,-6.151,-0.233,6501,,,15_top_second_pass.rst
+15b,sf_core,clock tree with trees below the gates (stopped at the buffer limit),-0.330,,-0.256,,,,15_top_second_pass.rst
+15c,sf_core,clock tree and repair (stopped at the buffer limit),-0.285,-11.211,-0.453,,,,15_top_second_pass.rst
+15d,sf_core,global route of 15c with its hold buffers (dropped),-0.615,,-0.596,50590,,,15_top_second_pass.rst
+15e,sf_core,global route of the tree without hold repair,-0.685,,-0.620,48263,,,15_top_second_pass.rst
+15f,sf_core,detailed route (iterations 0 and 1),,,,,13004,,15_top_second_pass.rst
+15g,sf_core,finish (flow extraction),-0.651,-101.822,,,,,15_top_second_pass.rst

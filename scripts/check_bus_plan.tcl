@@ -26,6 +26,10 @@ proc verdict { item figure problems } {
     incr ::passed
   } else {
     puts "FAIL $item: $figure; [llength $problems] problems, first [join [lrange $problems 0 4] {; }]"
+    # Every problem on a line of its own, so that one is not hidden by many
+    foreach problem $problems {
+      puts "  problem: $item: $problem"
+    }
     incr ::failed
   }
 }

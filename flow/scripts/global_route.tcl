@@ -80,8 +80,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Nothing may be left on the shadow layer
+# Nothing may be left on the shadow layer, and the detailed router, which
+# reads its layer range from the database, must stop below it: the top's
+# route of run 15 put 8,086 um of signal wire on M8 before this was added.
 if { [env_var_exists_and_non_empty SF_GRT_SHADOW_LAYER] } {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set shadow [[ord::get_db_tech] findLayer $::env(SF_GRT_SHADOW_LAYER)]
   set used 0
   foreach net [[ord::get_db_block] getNets] {

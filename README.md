@@ -11,19 +11,23 @@ the egress merge, the two 256x64 schedule tables and an AHB-Lite slave.
 
 ![routed slice, run 13](runs/13_slice_routed.png)
 
+![routed top, run 15: cells and the overflowing routing cells of its global route](runs/15_top_grt.png)
+
 The design is described in `doc/specification.rst`, its ports and registers
 in `doc/interface.rst`, and the review findings in `doc/design_review.rst`.
 
-**The design is not signed off.** The first full pass took the slice
-through clock tree, global and detailed routing and GDS, and the top through
-its clock tree and global routing. The slice layout is dirty: its global
-route overflows and detailed routing was stopped after two iterations with
-violations left. The top has no detailed route, because its nets must cross
-the slices on M7 alone and its global route overflowed by about 350,000
-(run 13). `signoff` has run whole on both levels; every miss is listed in
-`signoff/pending`. A second pass of the top (run 15) found that the global
-router had blocked M7 over the slices, and freed it; its tree and global
-route are recorded there, and its detailed route follows.
+**The design is not signed off.** Both levels now have a routed database
+and a GDS, and both are dirty. The slice (runs 11 and 13) overflows its
+global route by 61,012 over its SRAM end groups and kept 58,455 router
+violations after two detailed iterations. The top was taken through a second
+pass (run 15): its global router had blocked M7 over the slices, which is
+now freed, but its placement still overflows by 48,263 at the west end of
+the slices, its tree spreads over 200 ps and leaves hold unrepaired, and
+its detailed route kept 13,004 violations after two iterations, 4,040 of them
+on M8, where the route step let signal wires onto the supply layer (the
+flow has been changed since; the top has not been rerouted with it). `signoff` ran whole on the slice again in
+this pass (run 16); its whole run on the routed top had not finished at this
+commit, so `signoff/pending` still holds the top's rows of the first pass.
 
 **RTL freeze.** The RTL is frozen from commit 5c5c041 on. A later RTL change
 needs a reason from a report, a review or a failing test, named in its
@@ -44,10 +48,12 @@ every timing figure is an estimate.
 |---|---|---|---|
 | Fabric clock, slice, extracted | 1.0 GHz at SS, hold at FF | setup -129.3 ps, hold -16.1 ps | run 14 (signoff) |
 | Fabric clock, slice at global route | 1.0 GHz | -26.7 ps setup, -13.6 ps hold | run 13 |
-| Fabric clock, top at global route | 1.0 GHz | -517.6 ps setup, -217.0 ps hold, no repair | run 13 |
-| Top clock tree, hold after repair | met | -143 ps (gated dispatch registers) | run 12 |
+| Fabric clock, top at global route | 1.0 GHz | -684.6 ps setup, -619.8 ps hold, no repair | run 15 |
+| Fabric clock, top, flow's extraction | 1.0 GHz | -650.6 ps setup | run 15 (6_report) |
+| Top clock tree, hold | met | not repaired: repair stopped at the buffer limit with -453 ps left after 11,746 buffers | run 15 |
+| Top registers' clock arrival | within 20 ps of the slices' registers (section 12) | 708 to 919 ps ungated, up to 1,161 ps gated | run 15, `make report-clock-arrivals` |
 | Slice routing | no overflow, no violation | 61,012 overflow; 58,455 router violations, 6,646 DRC markers and 263 LVS shorts after two iterations | runs 13, 14 |
-| Top routing | no overflow, no violation | about 350,000 overflow, no detailed route | run 13 |
+| Top routing | no overflow, no violation | 48,263 overflow; 13,004 router violations after two iterations, 4,040 of them on M8 | run 15 |
 | Loop from dispatch to next decision | at most 16 cycles | 14 cycles on RTL; 14 on the placed netlists | bench; `make check-loop-netlist` |
 | Offered load at 40 % | at least 39.5 % | 40.00 % | bench, test=workload |
 | Accepted over offered | at least 0.99 | 1.003 (40.13 / 40.00) | bench, test=workload |
@@ -66,9 +72,10 @@ every timing figure is an estimate.
 | Cells per slice, at the top | estimates 20,500 and 19,000 | 38,052 and 48,378 after synthesis | run 11, run 12 |
 
 The figures are those of the runs recorded up to this commit. The routed
-slice and the whole sign-off runs used the flow of commit 0ef1049 and the
-RTL of commit 5c5c041. The netlist checks ran on the slice with its tree and
-the placed top, not on routed netlists, and flat timing has run only on
+slice and its whole sign-off runs used the flow of commit 0ef1049 and the
+RTL of commit 5c5c041. The routed top of run 15 used the flow and RTL of
+commit dc00f38. The netlist checks ran on the slice with its tree and the
+placed top of run 12, not on routed netlists, and flat timing has run only on
 placement estimates of earlier trees of both levels.
 
 ## Closed and open
@@ -86,21 +93,28 @@ Closed:
   clock-tree and the routed slice.
 - The project's own checks for what `signoff` does not measure, each with a
   bad input that it rejects (`make own-checks`, `make own-checks-fail`).
+- Scan outputs of the core gated with `scan_en`, so that they are 0 in mode
+  func (run 15).
+- Both levels routed to a database and a GDS (runs 13 and 15), dirty.
 
 Open (each miss is listed in `signoff/pending` with its figure and cause):
 - Slice congestion over the SRAM end groups: 61,012 overflow at global route
-  and 58,455 router violations. The end-column pins and the write data
-  cross the inner SRAMs on M6 alone.
-- Top routing: the top's port logic drifts up to three columns from its slice
-  pins, and every move along the strip must be made in the 4.32 um channels
-  or the bands. The top has no detailed route, GDS or layout checks.
-- Top clock tree: hold is not closed (-143 ps after repair); the ungated
-  registers alone spread over 160 ps, and the gated registers have no tree
-  below their gates.
-- The north band reaches 66.1 % after hold repair.
-- `scan_out` of 14 chains ends on a flop without reset.
-- Flat timing with extracted parasitics, IR drop of the top and the loop on
-  the final netlists wait for a routed top.
+  and 58,455 router violations. The horizontal overflow lies where only M6
+  passes over the SRAMs (runs 13 and 15); the slice floorplan has to change.
+- Top placement and routing: 48,263 global overflow, most of it over the west
+  ends of the lower two slices, where the west end's logic reaches east over
+  the slices, and 13,004 router violations (run 15).
+- Top routing on M8: the route of run 15 has 8,086 um of signal wire on M8.
+  The flow now hands the detailed router M2-M7, but the top has not been
+  routed again.
+- Top clock tree: the ungated registers spread from 708 to 919 ps and the
+  gated ones reach 1,161 ps, so hold repair ran out of buffers; hold is not
+  repaired in the routed top. A tree below every gate made it worse (run 15).
+- Top setup: -650.6 ps on the flow's extraction (`timer_expire` against
+  `lock_limit` leads).
+- The whole sign-off run of the routed top, flat timing with extracted
+  parasitics, the top's IR drop and the netlist checks on the routed
+  netlists are not recorded at this commit.
 
 ## Tools and commands
 
