@@ -964,7 +964,7 @@ insertion, 320 ps at the top) were set before any tree had been built. They
 are replaced here by budgets drawn from the trees of runs 11 and 12, where a
 slice measured 324 to 375 ps from its clock pin to its registers and SRAMs,
 and the slice clock pins of the top lay within 18 ps of each other. They are
-targets for the next tree of the top, which misses them (run 12).
+targets for the next tree of the top, which misses them (runs 12 and 16).
 
 =============================================  ===============================
 Item                                           Budget
@@ -1222,15 +1222,18 @@ one (netlist of the placed top, run 12), and ``rtl/sf_queue_ctrl.sv`` now
 keeps each port's register with ``(* keep *)``, as the slot strobes were
 kept (run 15).
 
-The slice has been routed once and signed off whole (runs 13 and 14). Its
-function and logic checks pass on the final netlist, including the testbench
-at gate level and equivalence, and its layout misses are listed in
+The slice has been routed once (run 13) and judged by two whole sign-off runs (runs 14 and 16).
+Its function and logic checks pass on the final netlist, including the
+testbench at gate level and equivalence, and its layout misses are listed in
 ``signoff/pending``: routing violations, DRC, LVS shorts, setup by 129 ps and
 hold by 16 ps, port skew, slew, and an IR drop of 0.547 % against the 0.5 %
-share. The top has no detailed route, so nothing that needs its final
-netlist or layout has run: equivalence, layout checks, timing with extracted
-parasitics, IR drop, flat timing with extracted parasitics, the bus plan
-check and the netlist simulations on routed netlists. The scan shift, the
-four-state simulation and the loop ran on the netlists of the slice with its
-tree and the placed top, where the scan shift passes, the loop is 14 cycles
-and 15 ``scan_out`` bits are unknown after reset.
+share. The top has been routed once (run 15), and ``signoff`` has judged it
+(run 16): its whole run was killed for memory, the checks it left were run
+on their own, and drc and lvs have not been judged yet. Its function and
+logic checks pass on its final netlist, including the testbench at gate
+level, equivalence, the comparison with the RTL, structure and crossings;
+its layout misses are listed in ``signoff/pending``. On the final netlists of both
+levels the scan shift passes through all 21 chains, no control output is
+unknown after reset, and the testbench measures the loop at 14 cycles.
+Flat timing with the extracted parasitics of both levels misses setup by
+650.6 ps and hold by 589.5 ps at the slow corner (run 16).

@@ -12,7 +12,10 @@ FLAT_FROM ?= flow
 ifeq ($(FLAT_FROM),signoff)
 FLAT_SLICE_NETLIST ?= $(BUILD)/signoff/sf_slice/layout/final.v
 FLAT_CORE_NETLIST  ?= $(BUILD)/signoff/sf_core/layout/final.v
-flat_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+# signoff names its extractions by corner: SS and FF
+flat_spef_slow := SS
+flat_spef_fast := FF
+flat_spef = $(BUILD)/signoff/$(1)/parasitics/$(flat_spef_$(2)).spef
 else
 FLAT_SLICE_NETLIST ?= $(BUILD)/sf_slice/final.v
 FLAT_CORE_NETLIST  ?= $(BUILD)/sf_core/final.v

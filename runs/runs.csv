@@ -28,3 +28,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 15e,sf_core,global route of the tree without hold repair,-0.685,,-0.620,48263,,,15_top_second_pass.rst
 15f,sf_core,detailed route (iterations 0 and 1),,,,,13004,,15_top_second_pass.rst
 15g,sf_core,finish (flow extraction),-0.651,-101.822,,,,,15_top_second_pass.rst
+16a,sf_slice,whole sign-off (repeated),-0.129,,-0.016,,,,16_second_signoff.rst
+16b,sf_core,whole sign-off (killed for memory; remaining checks with --only),-0.651,,-0.590,,12238,,16_second_signoff.rst
+16c,core,flat timing extracted (func SS),-0.651,-493.053,-0.590,,,,16_second_signoff.rst

@@ -42,6 +42,13 @@ sdc  = ["constraints/sf_core_func.sdc"]
 name = "shift"
 sdc  = ["constraints/sf_core_shift.sdc"]
 
+# A transfer starts when ahb_htrans is NONSEQ or SEQ, which bit 1 tells
+# apart from IDLE and BUSY (interface, AHB-Lite slave), so bit 0 is not read.
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "the AHB-Lite slave treats NONSEQ and SEQ alike; bit 1 of ahb_htrans alone starts a transfer"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -16,18 +16,19 @@ the egress merge, the two 256x64 schedule tables and an AHB-Lite slave.
 The design is described in `doc/specification.rst`, its ports and registers
 in `doc/interface.rst`, and the review findings in `doc/design_review.rst`.
 
-**The design is not signed off.** Both levels now have a routed database
-and a GDS, and both are dirty. The slice (runs 11 and 13) overflows its
-global route by 61,012 over its SRAM end groups and kept 58,455 router
-violations after two detailed iterations. The top was taken through a second
-pass (run 15): its global router had blocked M7 over the slices, which is
-now freed, but its placement still overflows by 48,263 at the west end of
-the slices, its tree spreads over 200 ps and leaves hold unrepaired, and
-its detailed route kept 13,004 violations after two iterations, 4,040 of them
-on M8, where the route step let signal wires onto the supply layer (the
-flow has been changed since; the top has not been rerouted with it). `signoff` ran whole on the slice again in
-this pass (run 16); its whole run on the routed top had not finished at this
-commit, so `signoff/pending` still holds the top's rows of the first pass.
+**The design is not signed off.** Both levels have a routed database and a
+GDS, and both are dirty. The slice (runs 11 and 13) overflows its global
+route by 61,012 over its SRAM end groups and kept 58,455 router violations
+after two detailed iterations. The top was taken through a second pass (run
+15): its global router had blocked M7 over the slices, which is now freed,
+but its placement still overflows by 48,263 at the west end of the slices,
+its tree spreads over 200 ps and leaves hold unrepaired, and its detailed
+route kept 13,004 violations after two iterations, 4,040 of them on M8, where
+the route step let signal wires onto the supply layer (the flow has been
+changed since; the top has not been rerouted with it). `signoff` ran whole on
+both routed levels (runs 14 and 16); the whole run of the top was killed for
+memory before it finished, and its remaining checks were run on their own.
+Every miss is listed in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen from commit 5c5c041 on. A later RTL change
 needs a reason from a report, a review or a failing test, named in its
@@ -49,34 +50,36 @@ every timing figure is an estimate.
 | Fabric clock, slice, extracted | 1.0 GHz at SS, hold at FF | setup -129.3 ps, hold -16.1 ps | run 14 (signoff) |
 | Fabric clock, slice at global route | 1.0 GHz | -26.7 ps setup, -13.6 ps hold | run 13 |
 | Fabric clock, top at global route | 1.0 GHz | -684.6 ps setup, -619.8 ps hold, no repair | run 15 |
-| Fabric clock, top, flow's extraction | 1.0 GHz | -650.6 ps setup | run 15 (6_report) |
+| Fabric clock, top, extracted | 1.0 GHz at SS, hold at FF | setup -650.6 ps, hold -589.5 ps at SS and -423.0 ps at FF | run 16 (signoff) |
+| Flat timing over both levels, extracted | met at SS and FF, func and shift | func: setup -650.6 ps, hold -589.5 ps (SS); shift: setup +1,274 ps, hold -589.5 ps (SS) | run 16, `make flat-timing` |
 | Top clock tree, hold | met | not repaired: repair stopped at the buffer limit with -453 ps left after 11,746 buffers | run 15 |
 | Top registers' clock arrival | within 20 ps of the slices' registers (section 12) | 708 to 919 ps ungated, up to 1,161 ps gated | run 15, `make report-clock-arrivals` |
 | Slice routing | no overflow, no violation | 61,012 overflow; 58,455 router violations, 6,646 DRC markers and 263 LVS shorts after two iterations | runs 13, 14 |
 | Top routing | no overflow, no violation | 48,263 overflow; 13,004 router violations after two iterations, 4,040 of them on M8 | run 15 |
-| Loop from dispatch to next decision | at most 16 cycles | 14 cycles on RTL; 14 on the placed netlists | bench; `make check-loop-netlist` |
+| Loop from dispatch to next decision | at most 16 cycles | 14 cycles on RTL; 14 on the final netlists | bench; `make check-loop-netlist`, run 16 |
 | Offered load at 40 % | at least 39.5 % | 40.00 % | bench, test=workload |
 | Accepted over offered | at least 0.99 | 1.003 (40.13 / 40.00) | bench, test=workload |
 | Order per input, output and priority | kept | kept in all ten runs | bench |
 | Coverage, lines and branches | at least 90 % | 100 % at both levels (one exclusion at the top) | signoff in CI |
 | Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff, commit 5c5c041 |
 | Mutants caught, slice | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff, commit 5c5c041 |
-| SLVT share | at most 28 % of cells | 8.4 % slice, 8.7 % top, 8.5 % core (after the trees) | `make check-phys` |
-| North band after the tree | at most 55 % | 66.1 % (hold buffers) | `make check-phys`, run 12 |
+| SLVT share | at most 28 % of cells | 8.4 % slice, 13.1 % top, 9.4 % core (routed) | `make check-phys`, run 15 |
+| North band, routed | at most 55 % | 49.9 %, without hold repair (66.1 % with the hold buffers of run 12) | `make check-phys`, run 15 |
 | Channel width at the top | at most 10 um | 4.32 um | `make check-phys` |
 | Slice clock insertion and skew | budgets of section 12 | 371 ps mean arrival; port registers 63.7 ps from the mean (limit 50 ps) | run 14 (signoff) |
 | Slice power in the workload | none | 86.6 mW, 54.8 mW of it in the SRAMs | run 14 (signoff) |
-| Static IR drop | 3 % per rail (2.5 % top, 0.5 % slice) | 0.547 % VSS, 0.520 % VDD in the slice; top not run | run 14 (signoff) |
-| Scan shift through all 21 chains | every chain | passes on the placed netlists, longest chain 2,383 flops | `make check-scan-shift` |
-| Control outputs known after reset | no unknown | 15 `scan_out` bits unknown in mode func | `make check-four-state` |
-| Cells per slice, at the top | estimates 20,500 and 19,000 | 38,052 and 48,378 after synthesis | run 11, run 12 |
+| Static IR drop | 3 % per rail (2.5 % top, 0.5 % slice) | slice 0.547 % VSS, 0.520 % VDD; top 38.13 % VSS, 37.95 % VDD at its worst point, 3.3 % and 4.1 % on average | runs 14, 16 (signoff) |
+| Clock levels, extracted | budgets of section 12 | slice insertion 431 ps, skew 99.5 ps; top registers 735 to 1,273 ps, mean 138 ps after the slices' | run 16, `make check-clock-levels` |
+| Scan shift through all 21 chains | every chain | passes on the final netlists, longest chain 2,389 flops | `make check-scan-shift`, run 16 |
+| Control outputs known after reset | no unknown | none unknown on the final netlists (88 outputs, 69 cycles) | `make check-four-state`, run 16 |
+| Cells per slice, at the top | estimates 20,500 and 19,000 | 38,052 and 48,605 after synthesis | run 11, run 15 |
 
 The figures are those of the runs recorded up to this commit. The routed
 slice and its whole sign-off runs used the flow of commit 0ef1049 and the
 RTL of commit 5c5c041. The routed top of run 15 used the flow and RTL of
-commit dc00f38. The netlist checks ran on the slice with its tree and the
-placed top of run 12, not on routed netlists, and flat timing has run only on
-placement estimates of earlier trees of both levels.
+commit dc00f38. Run 16 judged that database: the whole sign-off run with the
+configuration of commit dc00f38, and the checks it left unfinished, flat
+timing and the netlist checks with those of this commit.
 
 ## Closed and open
 
@@ -103,18 +106,25 @@ Open (each miss is listed in `signoff/pending` with its figure and cause):
   passes over the SRAMs (runs 13 and 15); the slice floorplan has to change.
 - Top placement and routing: 48,263 global overflow, most of it over the west
   ends of the lower two slices, where the west end's logic reaches east over
-  the slices, and 13,004 router violations (run 15).
-- Top routing on M8: the route of run 15 has 8,086 um of signal wire on M8.
-  The flow now hands the detailed router M2-M7, but the top has not been
-  routed again.
-- Top clock tree: the ungated registers spread from 708 to 919 ps and the
-  gated ones reach 1,161 ps, so hold repair ran out of buffers; hold is not
-  repaired in the routed top. A tree below every gate made it worse (run 15).
-- Top setup: -650.6 ps on the flow's extraction (`timer_expire` against
-  `lock_limit` leads).
-- The whole sign-off run of the routed top, flat timing with extracted
-  parasitics, the top's IR drop and the netlist checks on the routed
-  netlists are not recorded at this commit.
+  the slices, and 12,238 violations in sign-off's routing check (run 16).
+- Top routing on M8: the route of run 15 has 8,086 um of signal wire on M8
+  (13,283 wires and vias off M7 over the slices in the bus plan check). The
+  flow now hands the detailed router M2-M7, but the top has not been routed
+  again.
+- Top clock tree: the registers spread from 735 to 1,273 ps against 657 to
+  765 ps in the slices; the schedule table's gate drives its registers with
+  no tree below it (1.25 ns of clock slew); hold repair ran out of buffers,
+  and hold is not repaired in the routed top (-589.5 ps). A tree below every
+  gate made it worse (run 15).
+- Top setup: -650.6 ps from `lock_limit` to `timer_expire` across the strip.
+- Top IR drop: 38 % at its worst point in `u_slice2` (run 16); the cause is
+  not found yet.
+- The top's whole sign-off run was killed for memory; its remaining checks
+  ran with `--only` (run 16). drc and lvs of the top have not been judged:
+  the `signoff` process outgrew the machine's 47 GB both times.
+- Two bad-input targets (`make flat-timing-fails`,
+  `make check-clock-levels-fails`) catch their faults but miss one of their
+  greps on the routed top (run 16).
 
 ## Tools and commands
 
