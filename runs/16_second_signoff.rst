@@ -156,11 +156,19 @@ ran side by side after the whole run had been killed.
 
 * rtl passes on the final netlist, compared with ``scan_en`` at 0 and the
   gated ``scan_out`` ports left out; only its pending row had to go.
+* sdc, constrained and exceptions pass; only their pending rows had to go.
+* clocks misses: the port registers lie up to 429 ps from the mean arrival
+  at SS (limit 50 ps; 1,609 of 2,497 over), and the clock slew reaches
+  1,111 ps at TT at the schedule registers (limit 60 ps; 2,118 pins).
+* levels stays open, since the slice's whole run is OPEN, not PASS.
+* The timing audit took 46 minutes.
 * ir gave the same figures as the whole run.
 * drc and lvs were not judged. The ``signoff`` process of that run grew
   until 3 GB of the machine's 47 GB were left, and a watch script stopped
-  it after 22 minutes so that the other runs could finish. Both have yet to
-  run with the machine to themselves.
+  it after 22 minutes so that the other runs could finish. A second run of
+  the two (``build/signoff_core_decks2``), beside the end of the timing
+  audit and a CI run, was stopped the same way after 23 minutes and 41 of
+  194 drc windows. Both have yet to run with the machine to themselves.
 
 6. Bad inputs of the project's checks
 =====================================
