@@ -86,14 +86,26 @@ check-clock-levels: $(FLAT_DIR)/libraries_slow.txt
 # ============================================================================
 
 # Each case must fail its check for the expected reason. The cases run in
-# parallel: u_slice2 clocked 300 ps late, which must put its registers at the
-# end of the worst hold path across the slice pins, the parasitics of one
-# slice left out, and the SPEF of the slice missing at every corner.
+# parallel: u_slice2 clocked 300 ps late, the parasitics of one slice left
+# out, and the SPEF of the slice missing at every corner. The design's own
+# misses can be worse than those that the late clock causes, so that case is
+# judged against a reference run of the same netlists without the hook: hold
+# into u_slice2 must lose and hold out of it gain at least 200 ps, and the
+# mean skew of the register pairs into it must rise and out of it fall by as
+# much.
 flat_cases := $(FLAT_DIR)/cases
+
+# Figure of an INFO line: log, text between "INFO " and ":"
+info_figure = sed -n 's/^INFO $(2): \([-+0-9.]*\) ps.*/\1/p' $(1)
+# Test that figure B minus figure A is at least D: A, B, D, what
+shift_test = a=$$($(1)); b=$$($(2)); echo "$(4): $$a -> $$b ps"; \
+  test -n "$$a" && test -n "$$b" && awk -v a="$$a" -v b="$$b" -v d=$(3) 'BEGIN { exit !(b - a >= d) }'
 
 .PHONY: flat-timing-fails
 flat-timing-fails: $(FLAT_DIR)/libraries_slow.txt
-	rm -rf $(flat_cases)/late_clock $(flat_cases)/no_spef $(flat_cases)/missing
+	rm -rf $(flat_cases)/reference $(flat_cases)/late_clock $(flat_cases)/no_spef $(flat_cases)/missing
+	( $(call flat_sta,flat_timing.tcl,func,slow,$(flat_cases)/reference,); \
+	  echo $$? > $(flat_cases)/reference/status ) & \
 	( $(call flat_sta,flat_timing.tcl,func,slow,$(flat_cases)/late_clock,$(ROOT)/tests/cases/flat_late_slice_clock.tcl); \
 	  echo $$? > $(flat_cases)/late_clock/status ) & \
 	( $(call flat_sta,flat_timing.tcl,func,slow,$(flat_cases)/no_spef,$(ROOT)/tests/cases/flat_drop_slice_spef.tcl); \
@@ -104,19 +116,29 @@ flat-timing-fails: $(FLAT_DIR)/libraries_slow.txt
 	wait
 	test "$$(cat $(flat_cases)/late_clock/status)" -ne 0
 	grep '^FAIL hold func slow' $(flat_cases)/late_clock/sta.log
-	grep -m1 '^Endpoint' $(flat_cases)/late_clock/boundary_hold.rpt | grep ' u_slice2/'
+	$(call shift_test,$(call info_figure,$(flat_cases)/late_clock/sta.log,hold into u_slice2),\
+	  $(call info_figure,$(flat_cases)/reference/sta.log,hold into u_slice2),200,hold into u_slice2 (late clock -> reference))
+	$(call shift_test,$(call info_figure,$(flat_cases)/reference/sta.log,hold out of u_slice2),\
+	  $(call info_figure,$(flat_cases)/late_clock/sta.log,hold out of u_slice2),200,hold out of u_slice2 (reference -> late clock))
 	test "$$(cat $(flat_cases)/no_spef/status)" -ne 0
 	grep '^FAIL parasitics' $(flat_cases)/no_spef/sta.log
 	test "$$(cat $(flat_cases)/missing/status)" -ne 0
 	grep '^FAIL inputs: 1 missing' $(flat_cases)/missing/timing/shift_fast/sta.log
 	grep -c 'no result' $(flat_cases)/missing/summary.txt | grep -qx 4
 
-# The late slice clock must break the equal arrival at the slice pins and the
-# skew between the levels, and u_slice2 must be named for both.
+# The late slice clock must break the equal arrival at the slice pins, name
+# u_slice2 there, and move the mean skew of the pairs across its pins against
+# a reference run.
 .PHONY: check-clock-levels-fails
 check-clock-levels-fails: $(FLAT_DIR)/libraries_slow.txt
-	rm -rf $(flat_cases)/clock_levels
-	$(call flat_sta,clock_levels.tcl,func,slow,$(flat_cases)/clock_levels,$(ROOT)/tests/cases/flat_late_slice_clock.tcl); \
-	  test $$? -ne 0
+	rm -rf $(flat_cases)/clock_levels $(flat_cases)/clock_levels_reference
+	( $(call flat_sta,clock_levels.tcl,func,slow,$(flat_cases)/clock_levels_reference,) ) & \
+	( $(call flat_sta,clock_levels.tcl,func,slow,$(flat_cases)/clock_levels,$(ROOT)/tests/cases/flat_late_slice_clock.tcl); \
+	  echo $$? > $(flat_cases)/clock_levels/status ) & \
+	wait
+	test "$$(cat $(flat_cases)/clock_levels/status)" -ne 0
 	grep '^FAIL slice clock pins: .* to u_slice2 at' $(flat_cases)/clock_levels/sta.log
-	grep '^FAIL skew between levels: .* u_slice2/' $(flat_cases)/clock_levels/sta.log
+	$(call shift_test,$(call info_figure,$(flat_cases)/clock_levels_reference/sta.log,mean skew into u_slice2),\
+	  $(call info_figure,$(flat_cases)/clock_levels/sta.log,mean skew into u_slice2),200,mean skew into u_slice2 (reference -> late clock))
+	$(call shift_test,$(call info_figure,$(flat_cases)/clock_levels/sta.log,mean skew out of u_slice2),\
+	  $(call info_figure,$(flat_cases)/clock_levels_reference/sta.log,mean skew out of u_slice2),200,mean skew out of u_slice2 (late clock -> reference))

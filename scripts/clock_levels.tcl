@@ -235,6 +235,10 @@ proc registers { pins } {
 set pairs 0
 set worst_pair {0.0 - -}
 foreach slice $slices {
+  set sums($slice,into) {0 0.0}
+  set sums($slice,out) {0 0.0}
+}
+foreach slice $slices {
   foreach boundary [get_pins -of_objects [get_cells $slice]] {
     if { [regexp {^(clk|scan_)} [$boundary port_name]] } {
       continue
@@ -261,6 +265,9 @@ foreach slice $slices {
         }
         incr pairs
         set skew [expr { [dict get $arrivals $to] - [dict get $arrivals $from] }]
+        set key [expr { [string first "$slice/" $to] == 0 ? "$slice,into" : "$slice,out" }]
+        lassign $sums($key) count sum
+        set sums($key) [list [incr count] [expr { $sum + $skew }]]
         if { abs($skew) > abs([lindex $worst_pair 0]) } {
           set worst_pair [list $skew $from $to]
         }
@@ -268,6 +275,20 @@ foreach slice $slices {
     }
   }
 }
+# Mean skew of the pairs into and out of each slice, for the bad-input case
+# that delays one slice's clock. These lines judge nothing.
+foreach slice $slices {
+  foreach {direction sense} {into into out "out of"} {
+    lassign $sums($slice,$direction) count sum
+    if { $count == 0 } {
+      puts "INFO mean skew $sense $slice: no pair"
+    } else {
+      puts [format "INFO mean skew %s %s: %+.1f ps over %d pairs" $sense $slice \
+        [expr { $sum / $count }] $count]
+    }
+  }
+}
+
 lassign $worst_pair skew from to
 verdict "skew between levels" [expr { $pairs > 0 && abs($skew) <= $budget(levels) }] \
   [format "%+.1f ps over %d register pairs, budget %s ps, capture minus launch from %s to %s" \

@@ -50,6 +50,29 @@ foreach {check side} {setup max hold min} {
   append line [format "  %9.1f %12.1f %9d %9.1f" $worst $total $count $crossing]
 }
 
+# Worst slack into and out of each slice, for the bad-input case that delays
+# one slice's clock: paths into that slice lose hold slack, paths out of it
+# gain it. These lines judge nothing.
+foreach slice $slices {
+  foreach {direction sense} {input into output "out of"} {
+    set pins {}
+    foreach pin [get_pins -of_objects [get_cells $slice]] {
+      if { [$pin port_name] ne "clk" && [get_property $pin direction] eq $direction } {
+        lappend pins $pin
+      }
+    }
+    foreach {check side} {setup max hold min} {
+      set path [find_timing_paths -path_delay $side -through $pins -group_path_count 1]
+      if { [llength $path] == 0 } {
+        puts "INFO $check $sense $slice: no path"
+      } else {
+        puts [format "INFO %s %s %s: %.1f ps" $check $sense $slice \
+          [sta::time_sta_ui [[lindex $path 0] slack]]]
+      }
+    }
+  }
+}
+
 if { $failures > 0 } {
   append line "  FAIL"
 } else {

@@ -122,9 +122,6 @@ Open (each miss is listed in `signoff/pending` with its figure and cause):
 - The top's whole sign-off run was killed for memory; its remaining checks
   ran with `--only` (run 16). drc and lvs of the top have not been judged:
   the `signoff` process outgrew the machine's 47 GB all three times.
-- Two bad-input targets (`make flat-timing-fails`,
-  `make check-clock-levels-fails`) catch their faults but miss one of their
-  greps on the routed top (run 16).
 
 ## Tools and commands
 
