@@ -56,8 +56,8 @@ The findings are listed below.
    * - R5
      - A 21.6 um SRAM in R0 leaves 1.4 um of rows in a 23 um band, and a cut through it carries about 350 nets on about 370 tracks.
      - serious
-     - First fixed by turned macros, which S1 ruled out. Now fixed by the SRAM groups at the slice ends of S1 and a slice of 26.2 um.
-     - Floorplan check, runs 01, 03, 04, 06 and 07. The fenced channels hold the cell stores, but the first route of run 13 still overflows by 61,012 over the inner SRAMs, where the end-column pins and the write data cross on M6 alone.
+     - First fixed by turned macros, which S1 ruled out. Now fixed by the four SRAM groups of S1, at the slice ends up to run 16 and one in each quarter from run 19, and a slice of 26.2 um.
+     - Floorplan check, runs 01, 03, 04, 06, 07 and 18. The fenced channels hold the cell stores, but the first route of run 13 still overflows by 61,012 over the inner SRAMs, where the end-column pins and the write data cross on M6 alone. A group in each quarter of the slice (run 18) cut the overflow of the placed slice from 55,762 to 39,732, but four SRAMs are still crossed by more nets than the about 430 tracks over them.
      - fails (routing)
    * - R6
      - A partner holds 6 credits when the core alone is reset. The core returns 16 more and the partner overruns the buffers.
@@ -128,7 +128,7 @@ The findings are listed below.
    * - S1
      - Turned SRAMs cannot be built, because the fins of a finFET process run one way. The abstracts have no transistors, so placement, DRC and LVS would all pass.
      - serious
-     - Only R0, R180, MX and MY. The SRAMs stand in pairs in four groups at the slice ends.
+     - Only R0, R180, MX and MY. The SRAMs stand in pairs in four groups, one in each quarter of the slice from run 19 (at the slice ends before).
      - Floorplan check (macro orientation) at both levels, run 01 (a macro in MY routed without violations), runs 03 and 04
      - passes
    * - S2

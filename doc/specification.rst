@@ -901,10 +901,12 @@ the west edge on M4. Its obstructions cover M1 to M4, so only M5 and M6 pass
 over it, and M6 alone carries horizontal wires across it, about 330 tracks
 less the straps.
 
-The eight SRAMs therefore stand in four groups of two, two groups at each end
-of the slice. From west to east these are group 0 (inputs 0 to 3), group 1
-(inputs 4 to 7), the logic region, group 2 (inputs 8 to 11) and group 3
-(inputs 12 to 15). In a group the two macros face each other across a channel,
+The eight SRAMs therefore stand in four groups of two, one in each quarter of
+the slice length, whose columns hold the pins of the group's inputs. From
+west to east these are group 0 (inputs 0 to 3) at the west end, group 1
+(inputs 4 to 7) at the west edge of quarter 1, the logic region, group 2
+(inputs 8 to 11) at the east edge of quarter 2 and group 3 (inputs 12 to 15)
+at the east end. In a group the two macros face each other across a channel,
 the west one in MY with its pins on its east edge and the east one in R0. The
 channel contains the cell stores of the group's four inputs, stage 1 SE g,
 which serves inputs 4g to 4g+3, and the slot timer of quarter g. The logic
@@ -919,9 +921,18 @@ into the logic region and its SRAM read data then crossed that macro on M6.
 The group's cells are therefore fenced into a wider channel. The floorplan
 check rejects a cell store flop outside its channel.
 
-The stage links that cross the middle of the slice, about 500 wires, cross no
-SRAM. The cut through an inner group carries only the outer group's traffic,
-the write data of four inputs and their stage 1 links, about 150 wires.
+Up to run 16 groups 0 and 1 stood back to back at the west end and groups 2
+and 3 at the east end. The estimate then was that the cut through an inner
+group carries only the outer group's traffic, about 150 wires. The routed
+slice showed otherwise: the placed cells of the stages spread over the whole
+band, and 840 to 1,050 wires crossed each inner SRAM, where M6 alone offers
+about 430 horizontal tracks over the 21.6 um macro height. The slice
+overflowed its global route there (runs 13, 15). With a group in each quarter
+(run 18), the wires crossing an SRAM fell to 113 and 164 over the two outer
+SRAMs and to 360 to 580 over the other six, and the global route of the
+placed slice overflowed 39,732 instead of 55,762 with 14 % less wire. The
+crossings over four of the inner SRAMs still exceed the tracks, so the slice
+band remains short of horizontal capacity over its SRAMs (review R5).
 
 11.3 Layers and Bus Plan
 ------------------------
@@ -998,11 +1009,20 @@ on M6. The SRAMs' M4 rails run east to west across each macro, and the
 vertical M5 straps cross them and join them by vias. The top has an M8/M9
 mesh over the whole die, dropped through M7 onto the slices' M6 straps and
 onto its own M5/M6 grid in the bands and the west end. Feed points sit on M9
-at most 45 um apart on each rail. The M9 straps are 1.6 um wide, and those of
-one rail stand 21.6 um apart. Each strap takes a feed point every 43.2 um
-along its length, 96 points per rail, which sign-off reads from
-``signoff/sf_core_sources.toml`` (written from the floorplan by
+at most 45 um apart on each rail. The M9 straps are 8.0 um wide with 2.8 um
+between a VDD and a VSS strap, and those of one rail stand 21.6 um apart.
+Each strap takes a feed point every 43.2 um along its length, which sign-off
+reads from ``signoff/sf_core_sources.toml`` (written from the floorplan by
 ``make power-sources``).
+
+The straps were 1.6 um wide up to run 16. Run 17 traced the top's drop of
+38 % to the slice views, which gave each supply pin as one shape 642 um long,
+so that the analysis drew a slice's whole current at the middle of five
+straps. With the pins written in pieces of one M5 strap pitch the same grid
+dropped 5.2 % at its worst point, and M9 carried most of it: a tenth of the
+M9 resistance alone brought the drop to 1.9 %, a tenth of all the other
+layers' to 4.7 %. Straps of 8.0 um took it to 2.6 % in the same replica of
+the analysis, on the routed top of run 15.
 
 The 3 % static IR-drop limit per rail is split between the levels, because
 their drops add. Nearly all current crosses the top's M8/M9 mesh from the

@@ -76,3 +76,45 @@ check-ir-sum-fails:
 	cd $(ROOT) && timeout 10m python3 scripts/ir_sum.py tests/cases/ir_core_report.json \
 	  tests/cases/ir_slice_error.json > $(PHYS_OUT)/ir_sum_missing.log 2>&1; test $$? -ne 0
 	grep '^FAIL IR drop over both levels: cannot add; sf_slice VDD' $(PHYS_OUT)/ir_sum_missing.log
+
+# ============================================================================
+# Pin trace of a routed level
+# ============================================================================
+
+# Stands in for the top's layout-versus-schematic check: the metal of the GDS
+# is traced from every pin of the routed database, with the slices and SRAMs
+# as black boxes made of their abstracts' pin shapes. A net whose pins land on
+# more than one piece of metal is open, a piece of metal that holds pins of
+# more than one net is a short.
+PYTHON_EXE  ?= python3
+TRACE_LEVEL ?= sf_core
+TRACE_OUT   := $(BUILD)/trace/$(TRACE_LEVEL)
+
+trace_probes = PROBE_DB=$(BUILD)/$(TRACE_LEVEL)/final.odb PROBE_FILE=$(TRACE_OUT)/probes.tsv \
+  timeout 30m openroad -exit -no_init -threads 1 $(ROOT)/scripts/pin_probes.tcl \
+  > $(TRACE_OUT)/probes.log 2>&1
+trace_run = timeout 2h $(PYTHON_EXE) $(ROOT)/scripts/trace_pins.py $(BUILD)/$(TRACE_LEVEL)/final.gds \
+  $(TRACE_OUT)/probes.tsv --top $(TRACE_LEVEL) --report $(TRACE_OUT)/$(1).rpt $(2) > $(TRACE_OUT)/$(1).log 2>&1
+
+.PHONY: check-trace check-trace-fails
+check-trace:
+	@mkdir -p $(TRACE_OUT)
+	$(trace_probes)
+	$(call trace_run,trace); status=$$?; cat $(TRACE_OUT)/trace.log; exit $$status
+
+# The damaged layout must show a net open that was not open, and a short that
+# holds both bridged pin nets, against the same level traced as it is.
+check-trace-fails:
+	@mkdir -p $(TRACE_OUT)
+	$(trace_probes)
+	$(call trace_run,reference) & \
+	$(call trace_run,damaged,--hook $(ROOT)/tests/cases/trace_damage.py); damaged=$$?; wait $$!; \
+	  test $$damaged -ne 0
+	grep '^FAIL pin trace: ' $(TRACE_OUT)/damaged.log
+	grep -E '^(PASS|FAIL) pin trace: [0-9]+ pins' $(TRACE_OUT)/reference.log
+	comm -13 <(grep '^open' $(TRACE_OUT)/reference.rpt | sort) \
+	  <(grep '^open' $(TRACE_OUT)/damaged.rpt | sort) | grep '^open'
+	set -- $$(sed -n 's/^damage: bridge \(\S*\) \(\S*\) on .*/\1 \2/p' $(TRACE_OUT)/damaged.log); \
+	  test $$# -eq 2 && NET_A="$$1" NET_B="$$2" awk '$$1 == "short" { a = 0; b = 0; \
+	    for (i = 4; i <= NF; i++) { a = a || $$i == ENVIRON["NET_A"]; b = b || $$i == ENVIRON["NET_B"] } \
+	    if (a && b) { print; found = 1 } } END { exit !found }' $(TRACE_OUT)/damaged.rpt

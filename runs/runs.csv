@@ -31,3 +31,9 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 16a,sf_slice,whole sign-off (repeated),-0.129,,-0.016,,,,16_second_signoff.rst
 16b,sf_core,whole sign-off (killed for memory; remaining checks with --only),-0.651,,-0.590,,12238,,16_second_signoff.rst
 16c,core,flat timing extracted (func SS),-0.651,-493.053,-0.590,,,,16_second_signoff.rst
+17a,sf_core,whole sign-off (killed for memory in drc),,,,,,,17_top_checks_and_ir.rst
+17b,sf_core,sign-off lvs alone (killed at 49 GB),,,,,,,17_top_checks_and_ir.rst
+17c,sf_core,sign-off drc alone (result lost with the machine),,,,,,,17_top_checks_and_ir.rst
+17d,sf_core,IR replica with the slice pins in pieces and 8.0 um M9 straps,,,,,,,17_top_checks_and_ir.rst
+18a,sf_slice,global route of the placed slice with groups at the ends (scratch),,,,55762,,,18_slice_floorplan_trial.rst
+18b,sf_slice,global route of the placed slice with a group per quarter (scratch),,,,39732,,,18_slice_floorplan_trial.rst

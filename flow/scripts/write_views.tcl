@@ -59,10 +59,28 @@ if { $corner == "slow" } {
   set file [open $lef]
   set lines [split [read $file] "\n"]
   close $file
+  # Supply pins in pieces
+  # The top's IR analysis draws a block's current at the middle of each of
+  # its pin shapes. Five straps 642 um long put all the current of a slice at
+  # five points and read a drop of 38 % there. Each strap is therefore written
+  # as pieces of one M5 strap pitch, so that the current enters along the
+  # strap as it does through the slice's own M5 straps.
+  set piece 5.4
   set clipped {}
   set in_obs 0
+  set in_supply 0
   foreach line $lines {
     if { [regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height] } {
+    } elseif { [regexp {^\s*PIN\s+(VDD|VSS)\s*$} $line] } {
+      set in_supply 1
+    } elseif { $in_supply && [regexp {^\s*END\s+(VDD|VSS)\s*$} $line] } {
+      set in_supply 0
+    } elseif { $in_supply && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1] } {
+      for { set x $x0 } { $x < $x1 - 1e-6 } { set x [expr { $x + $piece }] } {
+        lappend clipped [format "%sRECT  %.3f %s %.3f %s ;" $indent $x $y0 \
+          [expr { min($x + $piece, $x1) }] $y1]
+      }
+      continue
     } elseif { [regexp {^\s*OBS\s*$} $line] } {
       set in_obs 1
     } elseif { $in_obs && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1] } {

@@ -101,9 +101,11 @@ Closed:
 - Both levels routed to a database and a GDS (runs 13 and 15), dirty.
 
 Open (each miss is listed in `signoff/pending` with its figure and cause):
-- Slice congestion over the SRAM end groups: 61,012 overflow at global route
+- Slice congestion over the SRAM groups: 61,012 overflow at global route
   and 58,455 router violations. The horizontal overflow lies where only M6
-  passes over the SRAMs (runs 13 and 15); the slice floorplan has to change.
+  passes over the SRAMs (runs 13 and 15). A group in each quarter cut the
+  overflow of the placed slice by 29 % (run 18) and is now in the flow, but
+  four SRAMs are still crossed by more nets than there are tracks.
 - Top placement and routing: 48,263 global overflow, most of it over the west
   ends of the lower two slices, where the west end's logic reaches east over
   the slices, and 12,238 violations in sign-off's routing check (run 16).
@@ -117,11 +119,16 @@ Open (each miss is listed in `signoff/pending` with its figure and cause):
   and hold is not repaired in the routed top (-589.5 ps). A tree below every
   gate made it worse (run 15).
 - Top setup: -650.6 ps from `lock_limit` to `timer_expire` across the strip.
-- Top IR drop: 38 % at its worst point in `u_slice2` (run 16); the cause is
-  not found yet.
-- The top's whole sign-off run was killed for memory; its remaining checks
-  ran with `--only` (run 16). drc and lvs of the top have not been judged:
-  the `signoff` process outgrew the machine's 47 GB all three times.
+- Top IR drop: 38 % at its worst point in `u_slice2` (run 16). Run 17 found
+  the cause in the slice's abstract, whose supply pins were single 642 um
+  shapes, and in the 1.6 um M9 straps; the flow now writes the pins in pieces
+  and builds 8.0 um M9 straps, which gave 2.62 % in a replica of the analysis.
+  The top has not been signed off with them yet.
+- The top's whole sign-off run was killed for memory twice (runs 16, 17); its
+  remaining checks ran with `--only`. The top's drc has not been judged. Its
+  lvs cannot run on this machine: alone, it was killed at 49 GB (run 17). It
+  stays open as a `tool:` row, and the project's pin trace
+  (`make check-trace`) stands in for it.
 
 ## Tools and commands
 
@@ -138,7 +145,8 @@ OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and, for
 | `make layout` | both levels from a clean checkout to GDS, the slice first |
 | `make signoff` | `make layout`, then `signoff run` on both levels (recorded in `runs/signoff.csv`) and `make own-checks` |
 | `make final-slice`, `make final-core` | one level to GDS; `make cts-slice`, `grt-slice`, `route-slice` and the `-core` forms stop earlier |
-| `make own-checks` | floorplan, scan shift, four-state, loop on the netlists, SLVT, utilization, channels, bus plan, IR sum, flat timing and clock levels |
+| `make own-checks` | floorplan, scan shift, four-state, loop on the netlists, SLVT, utilization, channels, bus plan, IR sum, flat timing, clock levels and the top's pin trace |
+| `make check-trace` | the pin trace of a routed level (`TRACE_LEVEL`, default `sf_core`), which stands in for the top's lvs |
 | `make power-sources` | writes the M9 feed points of the top (`signoff/sf_core_sources.toml`) |
 | `make report-clock-arrivals` | clock arrival at the top's registers after its tree, ungated, gated and dispatch registers apart (`ARRIVAL_DB` selects the database) |
 
