@@ -103,6 +103,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SF_FLOW_SDC            = $(PROJECT_ROOT)/constraints/sf_core_func.sdc
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 15
+# Leaf clusters of at most 6 registers within 15 um, and clock gates split to
+# at most 8 registers each (post_cts.tcl). On the placed top of run 19 they
+# took the ungated registers from 635-885 ps to 632-810 ps and the gated ones
+# from 674-975 ps to 668-847 ps, at 1,486 tree buffers instead of 886.
+export CTS_CLUSTER_SIZE       = 6
+export CTS_CLUSTER_DIAMETER   = 15
+export SF_GATE_MAX_SINKS      = 8
 # Setup repair only after the tree; hold waits for a balanced tree
 # (post_cts.tcl, run 15)
 export SF_CTS_HOLD_REPAIR     = 0

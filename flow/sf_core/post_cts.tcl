@@ -26,6 +26,85 @@ foreach inst [$block getInsts] {
 if { [llength $leaves] == 0 } {
   utl::error FLW 933 "The clock tree has no register leaves."
 }
+# Large clock gates split
+# A gate stands in for a leaf buffer of the register tree. The schedule
+# table's gate drove 64 registers and the AHB gates 32 to 40, and the routed
+# top read 1.249 ns of clock slew behind them (run 16). A gate with more
+# registers than SF_GATE_MAX_SINKS is cloned: each clone has the gate's
+# enables and clocks one group of nearby registers, found by halving the
+# group along its longer side.
+proc split_sinks { sinks max } {
+  if { [llength $sinks] <= $max } {
+    return [list $sinks]
+  }
+  set keyed {}
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y
+    lappend keyed [list $x $y $sink]
+  }
+  set xs [lsort -integer [lmap entry $keyed { lindex $entry 0 }]]
+  set ys [lsort -integer [lmap entry $keyed { lindex $entry 1 }]]
+  set index [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1 }]
+  set keyed [lsort -integer -index $index $keyed]
+  set half [expr { [llength $keyed] / 2 }]
+  set low  [lmap entry [lrange $keyed 0 [expr { $half - 1 }]] { lindex $entry 2 }]
+  set high [lmap entry [lrange $keyed $half end] { lindex $entry 2 }]
+  return [concat [split_sinks $low $max] [split_sinks $high $max]]
+}
+
+proc place_at_middle { inst sinks } {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  $inst setLocation [expr { $sum_x / [llength $sinks] }] [expr { $sum_y / [llength $sinks] }]
+  $inst setPlacementStatus PLACED
+}
+
+set max_sinks $::env(SF_GATE_MAX_SINKS)
+set clones {}
+foreach entry $::hung_clock_pins {
+  set inst [[lindex $entry 0] getInst]
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend sinks $iterm
+    }
+  }
+  if { [llength $sinks] <= $max_sinks } {
+    continue
+  }
+  set groups [split_sinks $sinks $max_sinks]
+  place_at_middle $inst [lindex $groups 0]
+  set number 0
+  foreach group [lrange $groups 1 end] {
+    incr number
+    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$number"]
+    set net [odb::dbNet_create $block "[$gated getName]_split$number"]
+    $net setSigType CLOCK
+    foreach name {ENA SE} {
+      [$clone findITerm $name] connect [[$inst findITerm $name] getNet]
+    }
+    [$clone findITerm GCLK] connect $net
+    foreach sink $group {
+      $sink disconnect
+      $sink connect $net
+    }
+    place_at_middle $clone $group
+    lappend clones [list [$clone findITerm CLK] clk]
+  }
+  utl::info FLW 936 "[$inst getName] split into [llength $groups] gates for [llength $sinks] registers."
+}
+set ::hung_clock_pins [concat $::hung_clock_pins $clones]
+global_connect
+
 set stronger [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 foreach entry $::hung_clock_pins {
   lassign $entry pin old_net
