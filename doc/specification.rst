@@ -970,6 +970,15 @@ out up to 150 ps after the others. The slice was built before this change,
 with the SRAM part alone (``flow/scripts/pre_cts.tcl``), which is the same
 for a level without clock gates.
 
+A gate that stands in for a leaf buffer must not drive much more than one.
+From run 19 on, the register tree's leaf buffers serve at most 6 registers
+within 15 um, and a gate with more than 8 registers is split into clones
+with the same enables, each clocking a group of nearby registers and hung on
+its own nearest leaf. The schedule table's gate had driven 64 registers with
+1.25 ns of clock slew in the routed top (run 16). On the placed top of run 19
+the two changes narrowed the ungated registers from 635-885 ps to
+632-810 ps and the gated ones from 674-975 ps to 668-847 ps.
+
 The budgets below hold at the slow corner. The first ones (150 ps of slice
 insertion, 320 ps at the top) were set before any tree had been built. They
 are replaced here by budgets drawn from the trees of runs 11 and 12, where a

@@ -103,15 +103,16 @@ check-trace:
 	$(call trace_run,trace); status=$$?; cat $(TRACE_OUT)/trace.log; exit $$status
 
 # The damaged layout must show a net open that was not open, and a short that
-# holds both bridged pin nets, against the same level traced as it is.
+# holds both bridged pin nets, against the same level traced as it is. The
+# damage picks nets that the first trace found whole and apart.
 check-trace-fails:
 	@mkdir -p $(TRACE_OUT)
 	$(trace_probes)
-	$(call trace_run,reference) & \
-	$(call trace_run,damaged,--hook $(ROOT)/tests/cases/trace_damage.py); damaged=$$?; wait $$!; \
-	  test $$damaged -ne 0
-	grep '^FAIL pin trace: ' $(TRACE_OUT)/damaged.log
+	$(call trace_run,reference) || true
 	grep -E '^(PASS|FAIL) pin trace: [0-9]+ pins' $(TRACE_OUT)/reference.log
+	TRACE_REFERENCE=$(TRACE_OUT)/reference.rpt \
+	  $(call trace_run,damaged,--hook $(ROOT)/tests/cases/trace_damage.py); test $$? -ne 0
+	grep '^FAIL pin trace: [0-9]* pins' $(TRACE_OUT)/damaged.log
 	comm -13 <(grep '^open' $(TRACE_OUT)/reference.rpt | sort) \
 	  <(grep '^open' $(TRACE_OUT)/damaged.rpt | sort) | grep '^open'
 	set -- $$(sed -n 's/^damage: bridge \(\S*\) \(\S*\) on .*/\1 \2/p' $(TRACE_OUT)/damaged.log); \

@@ -11,15 +11,15 @@ sf_slice,bench_loop_cycles,14
 sf_slice,bench_offered_load_pct,40
 sf_slice,bench_window_end_ns,12145
 sf_slice,bench_window_start_ns,1905
-sf_slice,cell_area_um2,6900.28
+sf_slice,cell_area_um2,6837.66
 sf_slice,core_area_um2,16628.2
 sf_slice,die_area_um2,16835.6
 sf_slice,excepted_endpoints,0
 sf_slice,exceptions,1
-sf_slice,hold_slack_ns,-0.016102
+sf_slice,hold_slack_ns,-0.013268
 sf_slice,period_ns,1
-sf_slice,power_mw,86.6417
-sf_slice,setup_slack_ns,-0.129253
+sf_slice,power_mw,85.7066
+sf_slice,setup_slack_ns,-0.213986
 sf_slice,synth_cells,38044
 sf_slice,timed_endpoints,43284
-sf_slice,wire_length_um,605609
+sf_slice,wire_length_um,522914

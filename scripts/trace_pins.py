@@ -5,6 +5,7 @@
 import argparse
 import collections
 import sys
+import time
 
 import klayout.db as kdb
 
@@ -90,24 +91,60 @@ def main():
         l2n.connect(cut)
         l2n.connect(conductors[lower], cut)
         l2n.connect(cut, conductors[upper])
+    started = time.time()
     l2n.extract_netlist()
+    print(f"extracted in {time.time() - started:.0f} s", file=sys.stderr)
+    started = time.time()
 
+    # Traced metal, one shape layer per metal, each shape tagged with its net
+    # Probing the extraction point by point took 13 ms a pin; looking the
+    # points up among the traced shapes takes microseconds.
+    traced = kdb.Layout()
+    traced.dbu = layout.dbu
+    traced_top = traced.create_cell(args.top)
+    layer_map = {metal: traced.layer(NUMBERS[metal], DRAWING) for metal in METALS}
+    l2n.build_all_nets(l2n.cell_mapping_into(traced, traced_top),
+                       traced, {layer_map[metal]: conductors[metal] for metal in METALS},
+                       None, "net", kdb.LayoutToNetlist.BNH_Flatten, None, None)
+    print(f"nets built in {time.time() - started:.0f} s", file=sys.stderr)
+    # A net comes out as merged polygons, and the supply nets as a few vast
+    # ones. They are cut into trapezoids, most of them boxes, so that a point
+    # is looked up among small shapes, which the box tree finds quickly.
+    pieces = {}
+    for metal in METALS:
+        pieces[metal] = traced.layer()
+        target = traced_top.shapes(pieces[metal])
+        for shape in traced_top.shapes(layer_map[metal]).each():
+            polygon = shape.polygon
+            parts = [polygon] if polygon.is_box() else polygon.decompose_trapezoids()
+            for part in parts:
+                target.insert(part.bbox() if part.is_box() else part, shape.prop_id)
+
+    print(f"pieces cut in {time.time() - started:.0f} s", file=sys.stderr)
     # Probes
     found = collections.defaultdict(set)
     members = collections.defaultdict(set)
     missing = []
+    scale = 1.0 / db_units / layout.dbu
     for net, pin, metal, x, y in probes:
         if metal not in conductors:
             missing.append((net, pin, f"layer {metal}"))
             continue
-        traced = l2n.probe_net(conductors[metal], kdb.DPoint(x / db_units, y / db_units))
-        if traced is None:
+        point = kdb.Point(round(x * scale), round(y * scale))
+        keys = {shape.property("net")
+                for shape in traced_top.shapes(pieces[metal]).each_touching(kdb.Box(point, point))
+                if shape.polygon.inside(point)}
+        keys.discard(None)
+        if not keys:
             missing.append((net, pin, f"no {metal} at ({x / db_units:.3f}, {y / db_units:.3f})"))
             continue
-        key = (traced.circuit().name, traced.cluster_id)
+        if len(keys) > 1:
+            fail(f"pin {pin} of {net} touches {len(keys)} traced nets on {metal}")
+        key = keys.pop()
         found[net].add(key)
         members[key].add(net)
 
+    print(f"probed {len(probes)} pins in {time.time() - started:.0f} s", file=sys.stderr)
     opens = {net: keys for net, keys in found.items() if len(keys) > 1}
     shorts = {key: nets for key, nets in members.items() if len(nets) > 1}
     with open(args.report, "w") as report:

@@ -1,0 +1,180 @@
+=====================================
+Run 19: third pass of both levels
+=====================================
+
+The machine was replaced before this run and the build folder was lost with
+it, so both levels were built again from synthesis with ``make``, with the
+changes of runs 17 and 18 and a new top tree. Flow of commit 71af271; RTL
+unchanged since commit dc00f38.
+
+Changes in this pass, each with the report that called for it:
+
+* The slice's SRAM groups stand one in each quarter (run 18).
+* The slice abstract writes its supply pins in 5.4 um pieces, and the top's
+  M9 straps are 8.0 um wide, with the feed points written again from the new
+  grid (run 17).
+* The top's tree clusters at most 6 registers within 15 um under a leaf
+  buffer, and a clock gate with more than 8 registers is split into clones
+  that clock nearby groups (section 3).
+
+1. Slice
+========
+
+Synthesis gives 38,052 cells, as before. The slice's floorplan check passes
+on the globally placed slice with the SRAMs at x = 3.7, 62.7, 160.6, 219.6,
+406.0, 465.0, 566.2 and 625.2 um. The stages took:
+
+==========================  ============  ====================================
+Stage                       Time          Result
+==========================  ============  ====================================
+Placement and repair                      setup +0.2 ps at SS, ideal clock
+Clock tree                  7 min 25 s    setup -140.8 ps (``ack[15]`` output)
+Global route                              44,992 overflow (61,012 in run 13),
+                                          631,565 um, setup -148.0 ps,
+                                          hold -9.9 ps
+Detailed route, 2 passes    1 h 16 min    54,161 violations (58,455 in run
+                                          13), 523,650 um, peak 19.2 GB
+==========================  ============  ====================================
+
+The global route by layer:
+
+==========  ==========  ==========  ==========
+Layer       Resource    Demand      Overflow
+==========  ==========  ==========  ==========
+M2          335,168     245,647     13,683
+M3          460,914     190,720     1,176
+M4          370,492     244,082     21,949
+M5          366,980     50,209      1,251
+M6          271,125     166,196     6,933
+Total       1,804,679   896,854     44,992
+==========  ==========  ==========  ==========
+
+The picture ``19_slice_routed.png`` (``make pictures-slice``) shows the
+overflowing routing cells over the six inner SRAMs and none over the two
+outer ones.
+
+``signoff run signoff/sf_slice.toml --record`` then ran whole in 25 minutes::
+
+    SIGNOFF OPEN sf_slice (not signed off): 20 passed; open: routing, ir,
+    drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults, record
+
+==============  ==================================  ==================
+Check           Run 19                              Run 16
+==============  ==================================  ==================
+routing         49,085 violations                   58,455
+drc             2,536 markers beside the stock      6,646
+                classes
+lvs             304 shorts, one of them VDD to VSS  263
+slack           setup -214.0 ps at SS, hold         -129.3 ps,
+                -13.3 ps at FF                      -16.1 ps
+clocks          port registers 57.1 ps from the     63.7 ps, 66.0 ps
+                mean, clock slew 103.6 ps at TT
+electrical      573 pins over the slew limit at     292 pins
+                SS; four ``scan_out`` ports with
+                no buffer
+ir              0.66 % VDD, 0.83 % VSS              0.52 %, 0.55 %
+power           85.7 mW                             86.6 mW
+==============  ==================================  ==================
+
+The new floorplan cut the routing and drc misses but made setup worse: the
+worst paths run from the dispatch capture to the ``ack`` registers and out
+to the ``ack`` pins of the east columns, now that stages 2 to 4 lie between
+groups 1 and 2 rather than between the two ends. The ``scan_out`` item is
+new in this version of the electrical check: each slice ``scan_out`` is the
+last flop's output, which also drives logic.
+
+2. Pin trace of the routed slice
+================================
+
+The pin trace of run 17 was first run on the routed slice, so that its bad
+inputs could be seen before the top is routed. Probing the extraction point
+by point took 13 ms per pin, about 80 minutes for the slice's 381,156 pins;
+it now builds the traced nets as shapes once, cuts them into boxes, and
+looks the points up among those. A trace of the slice then takes about
+4.5 minutes (extraction 90 s, shapes 100 s, probes 2 minutes) and 1.5 GB.
+
+``make check-trace-fails TRACE_LEVEL=sf_slice`` traced the slice as it is
+and then damaged, in 8 minutes 46 seconds::
+
+    reference: FAIL pin trace: 381156 pins of 50683 nets, black boxes
+      fakeram7_128x64: 0 nets open, 298 shorts joining 5618 nets,
+      0 pins without metal
+    damage: M3 cut at (82.701, 13.252)
+    damage: bridge lock_limit[0] lock_limit[1] on M4
+    damaged: ... 1 nets open, 299 shorts joining 5620 nets ...
+    open   net84   2 pieces
+    short  2 nets  lock_limit[0] lock_limit[1]
+
+The first version of the bad input bridged two pins whose nets the slice
+already shorted, in its largest short of VDD, VSS and 4,969 signal nets;
+the target passed on it, although the bridge had changed nothing. The damage
+now picks pins whose nets the undamaged trace found whole and apart. The
+slice's own lvs is judged by ``signoff``; this trace of the slice only tests
+the stand-in.
+
+3. Top clock tree
+=================
+
+Scratch trees were built on the placed top of this run with the views of the
+slice after its tree, each in its own session, and the clock arrival at every
+top scan flop read in the same session (ps, slow corner, placement
+parasitics):
+
+===============================  ================  ================  =======
+Tree                             Ungated           Gated             Buffers
+                                 min / p95 / max   min / p95 / max
+===============================  ================  ================  =======
+Flow of run 15                   635 / 794 / 885   674 / 902 / 975   886
+and level balancing              same              same
+6 registers within 15 um         632 / 743 / 805   680 / 849 / 879   1,486
+6 within 10 um                   642 / 735 / 821   678 / 829 / 939   1,493
+4 within 10 um                   656 / 744 / 884   701 / 897 / 975   2,384
+10 within 25 um                  667 / 769 / 869   692 / 873 / 927
+6 within 15 um, gates one level  660 / 788 / 838   648 / 848 / 899
+up
+6 within 15 um, gates split to   632 / 743 / 805   680 / 848 / 874
+16 registers
+6 within 15 um, gates split to   632 / 751 / 810   668 / 793 / 847
+8 registers
+===============================  ================  ================  =======
+
+The gated registers came last because a gate stands in for a leaf buffer but
+drives more: the schedule table's gate 64 registers, the AHB gates 32 to 40,
+every tag gate 10. Hanging the gates higher in the tree loaded the upper
+nets and delayed the ungated registers instead. The flow now builds the last
+row's tree: 1,486 tree buffers, 292 gates split.
+
+With the views of the routed slice, after the tree's setup repair,
+``make report-clock-arrivals`` reads (ps):
+
+=====================  ==================  ==================
+Registers              Run 15              Run 19
+                       min / mean / max    min / mean / max
+=====================  ==================  ==================
+Ungated (7,681)        708 / 766 / 919     730 / 789 / 895
+Gated, other (4,008)   742 / 839 / 1,161   766 / 837 / 926
+Dispatch, gated (256)  775 / 840 / 917     787 / 833 / 913
+=====================  ==================  ==================
+
+Setup after the tree's repair was -23.6 ps, at ``u_slice0/slot_start``. Hold
+is still not repaired after the tree (``SF_CTS_HOLD_REPAIR = 0``).
+
+4. Top global route
+===================
+
+==========  ==========  ==========  ==========
+Layer       Resource    Demand      Overflow
+==========  ==========  ==========  ==========
+M2          591,879     246,616     18
+M3          814,812     185,377     6,616
+M4          614,896     215,127     9
+M5          609,878     75,821      6,017
+M6          399,264     93,616      49
+M7          917,495     471,110     5,294
+Total       3,948,224   1,287,667   18,003
+==========  ==========  ==========  ==========
+
+The overflow fell from 48,263 (run 15) to 18,003 and the demand from
+1,680,981 to 1,287,667. Timing on the guides was -160.5 ps setup and
+-285.1 ps hold, against -684.6 ps and -619.8 ps in run 15.
