@@ -178,3 +178,22 @@ Total       3,948,224   1,287,667   18,003
 The overflow fell from 48,263 (run 15) to 18,003 and the demand from
 1,680,981 to 1,287,667. Timing on the guides was -160.5 ps setup and
 -285.1 ps hold, against -684.6 ps and -619.8 ps in run 15.
+
+5. Top detailed route
+=====================
+
+Detailed routing ran iterations 0 and 1 on 12 threads in 1 hour 20 minutes
+(peak 23.8 GB) and ended with 3,907 violations (13,004 in run 15), none on
+M8, which now carries no signal wire:
+
+==============  =====  =====  =====  =====  =====  =====  =====  =====
+Violation       M2     M3     M4     M5     M6     V6     M7     other
+==============  =====  =====  =====  =====  =====  =====  =====  =====
+Short           100    96     118    146    347    17     112    22
+End of line     689    91     167    103    63     0      133    0
+Spacing         34     244    27     25     12     0      99     2
+Cut spacing     0      0      0      0      0      153    0      104
+Recheck         476    358    78     45     33     0      0      13
+==============  =====  =====  =====  =====  =====  =====  =====  =====
+
+The wire is 743,805 um, 274,853 um of it on M7.

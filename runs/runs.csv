@@ -37,3 +37,11 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 17d,sf_core,IR replica with the slice pins in pieces and 8.0 um M9 straps,,,,,,,17_top_checks_and_ir.rst
 18a,sf_slice,global route of the placed slice with groups at the ends (scratch),,,,55762,,,18_slice_floorplan_trial.rst
 18b,sf_slice,global route of the placed slice with a group per quarter (scratch),,,,39732,,,18_slice_floorplan_trial.rst
+19a,sf_slice,global route (groups per quarter),-0.148,-10.764,-0.010,44992,,,19_third_pass.rst
+19b,sf_slice,detailed route (iterations 0 and 1),,,,,54161,,19_third_pass.rst
+19c,sf_slice,whole sign-off,-0.214,,-0.013,,,,19_third_pass.rst
+19d,sf_core,clock tree (clusters of 6 and split gates) and setup repair,-0.024,,,,,,19_third_pass.rst
+19e,sf_core,global route,-0.161,-9.223,-0.285,18003,,,19_third_pass.rst
+19f,sf_core,detailed route (iterations 0 and 1),,,,,3907,,19_third_pass.rst
+19g,sf_core,sign-off without the decks,-0.128,,-0.267,,,,19_third_pass.rst
+19i,core,flat timing extracted (func SS),-0.246,-142.987,-0.334,,,,19_third_pass.rst

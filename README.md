@@ -9,26 +9,26 @@ partitions (`sf_slice`, 16 bits each) switch every cell through four stages of
 holds the pin registers, the per-input queue control, the acknowledge compare,
 the egress merge, the two 256x64 schedule tables and an AHB-Lite slave.
 
-![routed slice, run 13](runs/13_slice_routed.png)
+![routed slice, run 19: cells, SRAMs and the overflowing routing cells of its global route](runs/19_slice_routed.png)
 
-![routed top, run 15: cells and the overflowing routing cells of its global route](runs/15_top_grt.png)
+![routed top, run 19: cells, slices and the overflowing routing cells of its global route](runs/19_top_routed.png)
 
 The design is described in `doc/specification.rst`, its ports and registers
 in `doc/interface.rst`, and the review findings in `doc/design_review.rst`.
 
 **The design is not signed off.** Both levels have a routed database and a
-GDS, and both are dirty. The slice (runs 11 and 13) overflows its global
-route by 61,012 over its SRAM end groups and kept 58,455 router violations
-after two detailed iterations. The top was taken through a second pass (run
-15): its global router had blocked M7 over the slices, which is now freed,
-but its placement still overflows by 48,263 at the west end of the slices,
-its tree spreads over 200 ps and leaves hold unrepaired, and its detailed
-route kept 13,004 violations after two iterations, 4,040 of them on M8, where
-the route step let signal wires onto the supply layer (the flow has been
-changed since; the top has not been rerouted with it). `signoff` ran whole on
-both routed levels (runs 14 and 16); the whole run of the top was killed for
-memory before it finished, and its remaining checks were run on their own.
-Every miss is listed in `signoff/pending`.
+GDS, built again from synthesis in run 19, and both are dirty. The slice,
+now with an SRAM group in each quarter, overflows its global route by 44,992
+over its six inner SRAMs and kept 54,161 router violations after two
+detailed iterations. The top, with a tree of smaller leaf clusters and split
+clock gates, overflows by 18,003 over the middle slices and kept 3,907
+router violations, none on M8; its setup misses by 127.5 ps and its hold,
+which is not repaired after the tree, by 267.1 ps. `signoff` ran whole on
+the slice (run 19). On the top a whole run has been killed for memory twice
+(runs 16, 17), so in run 19 it ran as two runs: every group but the decks,
+and drc alone. The top's lvs cannot run on this machine (run 17); the
+project's pin trace stands in for it. Every miss is listed in
+`signoff/pending`.
 
 **RTL freeze.** The RTL is frozen from commit 5c5c041 on. A later RTL change
 needs a reason from a report, a review or a failing test, named in its
@@ -47,39 +47,38 @@ every timing figure is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Fabric clock, slice, extracted | 1.0 GHz at SS, hold at FF | setup -129.3 ps, hold -16.1 ps | run 14 (signoff) |
-| Fabric clock, slice at global route | 1.0 GHz | -26.7 ps setup, -13.6 ps hold | run 13 |
-| Fabric clock, top at global route | 1.0 GHz | -684.6 ps setup, -619.8 ps hold, no repair | run 15 |
-| Fabric clock, top, extracted | 1.0 GHz at SS, hold at FF | setup -650.6 ps, hold -589.5 ps at SS and -423.0 ps at FF | run 16 (signoff) |
-| Flat timing over both levels, extracted | met at SS and FF, func and shift | func: setup -650.6 ps, hold -589.5 ps (SS); shift: setup +1,274 ps, hold -589.5 ps (SS) | run 16, `make flat-timing` |
-| Top clock tree, hold | met | not repaired: repair stopped at the buffer limit with -453 ps left after 11,746 buffers | run 15 |
-| Top registers' clock arrival | within 20 ps of the slices' registers (section 12) | 708 to 919 ps ungated, up to 1,161 ps gated | run 15, `make report-clock-arrivals` |
-| Slice routing | no overflow, no violation | 61,012 overflow; 58,455 router violations, 6,646 DRC markers and 263 LVS shorts after two iterations | runs 13, 14 |
-| Top routing | no overflow, no violation | 48,263 overflow; 13,004 router violations after two iterations, 4,040 of them on M8 | run 15 |
-| Loop from dispatch to next decision | at most 16 cycles | 14 cycles on RTL; 14 on the final netlists | bench; `make check-loop-netlist`, run 16 |
+| Fabric clock, slice, extracted | 1.0 GHz at SS, hold at FF | setup -214.0 ps, hold -13.3 ps at FF | run 19 (signoff) |
+| Fabric clock, slice at global route | 1.0 GHz | -148.0 ps setup, -9.9 ps hold | run 19 |
+| Fabric clock, top at global route | 1.0 GHz | -160.5 ps setup, -285.1 ps hold, no repair | run 19 |
+| Fabric clock, top, extracted | 1.0 GHz at SS, hold at FF | setup -127.5 ps, hold -267.1 ps at SS and -220.0 ps at FF | run 19 (signoff) |
+| Flat timing over both levels, extracted | met at SS and FF, func and shift | func: setup -246.1 ps (`u_schedule.sched` into `u_slice0`), hold -333.7 ps at SS, -255.7 ps at FF; shift: setup +1,353.6 ps, hold -333.7 ps at SS | run 19, `make flat-timing` |
+| Top clock tree, hold | met | not repaired after the tree; repair ran out of buffers in run 15 | run 19 |
+| Top registers' clock arrival | within 20 ps of the slices' registers (section 12) | 730 to 895 ps ungated, up to 926 ps gated, after the tree's repair | run 19, `make report-clock-arrivals` |
+| Slice routing | no overflow, no violation | 44,992 overflow; 54,161 router violations, 2,536 DRC markers and 304 LVS shorts after two iterations | run 19 |
+| Top routing | no overflow, no violation | 18,003 overflow; 3,907 router violations after two iterations, none on M8 | run 19 |
+| Top connectivity (stand-in for the top's lvs) | no open, no short | 492,894 pins of 58,044 nets: no open, 120 shorts joining 384 nets, no pin without metal | run 19, `make check-trace` |
+| Loop from dispatch to next decision | at most 16 cycles | 14 cycles on RTL; 14 on the final netlists | bench; `make check-loop-netlist`, run 19 |
 | Offered load at 40 % | at least 39.5 % | 40.00 % | bench, test=workload |
 | Accepted over offered | at least 0.99 | 1.003 (40.13 / 40.00) | bench, test=workload |
 | Order per input, output and priority | kept | kept in all ten runs | bench |
 | Coverage, lines and branches | at least 90 % | 100 % at both levels (one exclusion at the top) | signoff in CI |
 | Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff, commit 5c5c041 |
 | Mutants caught, slice | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff, commit 5c5c041 |
-| SLVT share | at most 28 % of cells | 8.4 % slice, 13.1 % top, 9.4 % core (routed) | `make check-phys`, run 15 |
-| North band, routed | at most 55 % | 49.9 %, without hold repair (66.1 % with the hold buffers of run 12) | `make check-phys`, run 15 |
-| Channel width at the top | at most 10 um | 4.32 um | `make check-phys` |
-| Slice clock insertion and skew | budgets of section 12 | 371 ps mean arrival; port registers 63.7 ps from the mean (limit 50 ps) | run 14 (signoff) |
-| Slice power in the workload | none | 86.6 mW, 54.8 mW of it in the SRAMs | run 14 (signoff) |
-| Static IR drop | 3 % per rail (2.5 % top, 0.5 % slice) | slice 0.547 % VSS, 0.520 % VDD; top 38.13 % VSS, 37.95 % VDD at its worst point, 3.3 % and 4.1 % on average | runs 14, 16 (signoff) |
-| Clock levels, extracted | budgets of section 12 | slice insertion 431 ps, skew 99.5 ps; top registers 735 to 1,273 ps, mean 138 ps after the slices' | run 16, `make check-clock-levels` |
-| Scan shift through all 21 chains | every chain | passes on the final netlists, longest chain 2,389 flops | `make check-scan-shift`, run 16 |
-| Control outputs known after reset | no unknown | none unknown on the final netlists (88 outputs, 69 cycles) | `make check-four-state`, run 16 |
+| SLVT share | at most 28 % of cells | 8.1 % slice, 11.6 % top, 8.9 % core (routed) | `make check-phys`, run 19 |
+| Bands and channels, routed | at most 55 % | north band 53.4 %, south band 29.5 %, channels 48.7 to 55.6 %, without hold repair | `make check-phys`, run 19 |
+| Channel width at the top | at most 10 um | 4.32 um | `make check-phys`, run 19 |
+| Slice clock insertion and skew | budgets of section 12 | 401 ps mean arrival; port registers 57.1 ps from the mean (limit 50 ps) | run 19 (signoff) |
+| Slice power in the workload | none | 85.7 mW, 54.8 mW of it in the SRAMs | run 19 (signoff) |
+| Static IR drop | 3 % per rail (2.5 % top, 0.5 % slice) | slice 0.83 % VSS, 0.66 % VDD; top 1.84 % VSS, 1.66 % VDD at the worst point | run 19 (signoff) |
+| Clock levels, extracted | budgets of section 12 | slice insertion 454.6 ps, skew 102.9 ps; slice clock pins within 7.6 ps; top registers 779 to 1,004 ps, mean 101.7 ps after the slices' | run 19, `make check-clock-levels` |
+| Scan shift through all 21 chains | every chain | passes on the final netlists, longest chain 2,389 flops | `make check-scan-shift`, run 19 |
+| Control outputs known after reset | no unknown | none unknown on the final netlists (88 outputs, 69 cycles) | `make check-four-state`, run 19 |
 | Cells per slice, at the top | estimates 20,500 and 19,000 | 38,052 and 48,605 after synthesis | run 11, run 15 |
 
-The figures are those of the runs recorded up to this commit. The routed
-slice and its whole sign-off runs used the flow of commit 0ef1049 and the
-RTL of commit 5c5c041. The routed top of run 15 used the flow and RTL of
-commit dc00f38. Run 16 judged that database: the whole sign-off run with the
-configuration of commit dc00f38, and the checks it left unfinished, flat
-timing and the netlist checks with those of this commit.
+The figures are those of run 19. Both levels were built from synthesis with
+the flow of commit 71af271 and the RTL of commit dc00f38 (unchanged since);
+the sign-off runs, flat timing and the project's own checks ran on those
+databases with the configuration and scripts of this commit.
 
 ## Closed and open
 
@@ -98,37 +97,41 @@ Closed:
   bad input that it rejects (`make own-checks`, `make own-checks-fail`).
 - Scan outputs of the core gated with `scan_en`, so that they are 0 in mode
   func (run 15).
-- Both levels routed to a database and a GDS (runs 13 and 15), dirty.
+- Both levels routed to a database and a GDS from a clean build (run 19),
+  dirty.
+- The top's static IR drop within its 2.5 % share: 1.84 % on VSS and 1.66 %
+  on VDD (run 19), after the slice's supply pins were written in pieces and
+  the M9 straps widened to 8.0 um (run 17).
+- No signal wire on M8 in the routed top (run 19).
+- Scan shift through all 21 chains, no unknown control output after reset,
+  and the loop of 14 cycles, all on the final netlists (run 19).
 
 Open (each miss is listed in `signoff/pending` with its figure and cause):
-- Slice congestion over the SRAM groups: 61,012 overflow at global route
-  and 58,455 router violations. The horizontal overflow lies where only M6
-  passes over the SRAMs (runs 13 and 15). A group in each quarter cut the
-  overflow of the placed slice by 29 % (run 18) and is now in the flow, but
-  four SRAMs are still crossed by more nets than there are tracks.
-- Top placement and routing: 48,263 global overflow, most of it over the west
-  ends of the lower two slices, where the west end's logic reaches east over
-  the slices, and 12,238 violations in sign-off's routing check (run 16).
-- Top routing on M8: the route of run 15 has 8,086 um of signal wire on M8
-  (13,283 wires and vias off M7 over the slices in the bus plan check). The
-  flow now hands the detailed router M2-M7, but the top has not been routed
-  again.
-- Top clock tree: the registers spread from 735 to 1,273 ps against 657 to
-  765 ps in the slices; the schedule table's gate drives its registers with
-  no tree below it (1.25 ns of clock slew); hold repair ran out of buffers,
-  and hold is not repaired in the routed top (-589.5 ps). A tree below every
-  gate made it worse (run 15).
-- Top setup: -650.6 ps from `lock_limit` to `timer_expire` across the strip.
-- Top IR drop: 38 % at its worst point in `u_slice2` (run 16). Run 17 found
-  the cause in the slice's abstract, whose supply pins were single 642 um
-  shapes, and in the 1.6 um M9 straps; the flow now writes the pins in pieces
-  and builds 8.0 um M9 straps, which gave 2.62 % in a replica of the analysis.
-  The top has not been signed off with them yet.
-- The top's whole sign-off run was killed for memory twice (runs 16, 17); its
-  remaining checks ran with `--only`. The top's drc has not been judged. Its
-  lvs cannot run on this machine: alone, it was killed at 49 GB (run 17). It
-  stays open as a `tool:` row, and the project's pin trace
-  (`make check-trace`) stands in for it.
+- Slice congestion over the SRAM groups: 44,992 overflow at global route and
+  54,161 router violations after two iterations (run 19), against 61,012 and
+  58,455 with the groups at the ends (run 13). Only M6 passes over the
+  SRAMs, and four of them are still crossed by more nets than there are
+  tracks (run 18); the band is short of horizontal capacity (review R5).
+- Slice timing and power: setup -214.0 ps at SS, hold -13.3 ps at FF, port
+  registers 57.1 ps from the mean clock arrival, 573 pins over the slew
+  limit, and an IR drop of 0.83 % against the slice's 0.5 % share (run 19).
+- Top routing: 18,003 global overflow, vertical over `u_slice1` and
+  `u_slice2` on M7, and 3,907 router violations after two iterations
+  (run 19); 1,037 top wire and via shapes lie over the slices on layers
+  other than M7.
+- Top clock tree: after the tree the top's registers arrive 779 to 1,004 ps
+  after the clock edge, 101.7 ps after the mean of the slices' registers
+  (budget 20 ps), and hold is not repaired: -267.1 ps at SS in the top alone,
+  -333.7 ps flat (run 19). Repair ran out of buffers when the tree spread
+  more (run 15).
+- Top setup: -127.5 ps at SS in the top alone, -246.1 ps flat from the
+  schedule registers into `u_slice0` (run 19).
+- The top's whole sign-off run was killed for memory twice (runs 16, 17);
+  in run 19 it ran as two runs, every group but the decks, and drc alone.
+  The top's lvs cannot run on this machine: alone, it was killed at 49 GB
+  (run 17). It stays open as a `tool:` row, and the project's pin trace
+  (`make check-trace`) stands in for it: 120 shorts joining 384 nets in the
+  routed top (run 19).
 
 ## Tools and commands
 
