@@ -93,8 +93,8 @@ The findings are listed below.
      - The top mesh fed at a 50 um pitch drops 2.3 to 3.0 % against a 2.0 % share, while a slice drops about 0.2 %.
      - serious
      - 2.5 % to the top and 0.5 % to a slice, with feed points at most 45 um apart per rail.
-     - ``signoff`` ir at both levels and ``make check-ir-sum``. The feed points stand 43.2 um apart on each M9 strap (``make power-sources``). The slice drops 0.547 % (run 14); the routed top drops 37.95 % on VDD and 38.13 % on VSS at its worst point in ``u_slice2``, 4.1 % and 3.3 % on average (run 16).
-     - fails
+     - ``signoff`` ir at both levels and ``make check-ir-sum``. The feed points stand 43.2 um apart on each M9 strap (``make power-sources``). The routed top of run 16 dropped 38 %, because the slice abstract gave each supply pin as one shape (run 17). In run 19 the slice drops 0.83 % on VSS and 0.66 % on VDD, over its share, and the top 1.84 % and 1.66 %, within its share; both levels add up to 2.97 % and 2.57 % of 0.63 V, within 3 %.
+     - fails (slice share); the sum passes
    * - R12
      - A continuation with a wrong destination joins another packet at its output.
      - minor
@@ -111,19 +111,19 @@ The findings are listed below.
      - The north band was 54 % full before taps and tree, and the south band nearly empty.
      - minor
      - Per-input logic is split between the bands, each at most about 50 % before taps, and sized again at depth 32.
-     - Floorplan check of the top, run 05: north band 41.9 %, south band 29.8 % after global placement. ``make check-phys`` found the north band at 66.1 % after the tree and hold repair of run 12, and at 49.9 % on the routed top of run 15, whose hold is not repaired.
+     - Floorplan check of the top, run 05: north band 41.9 %, south band 29.8 % after global placement. ``make check-phys`` found the north band at 66.1 % after the tree and hold repair of run 12, at 49.9 % on the routed top of run 15 and at 53.4 % on that of run 19, whose hold is not repaired.
      - passes without hold repair
    * - R15
      - Top chains of at most 2,000 flops cannot hold the top's about 8,000 flops in the planned chain count.
      - minor
      - At most 2,500 flops per chain, and the chain count follows the flop count. The top has five chains for its 11,744 flops, after four chains of 2,936 failed the floorplan check in run 05.
-     - ``make check-scan-shift`` on the final netlists of both levels (run 16): 21 chains, the longest 2,389 flops. ``make check-floorplan-core``.
+     - ``make check-scan-shift`` on the final netlists of both levels (runs 16 and 19): 21 chains, the longest 2,389 flops. ``make check-floorplan-core``.
      - passes
    * - R16
      - The change of ``scan_en`` between shift and capture was never timed.
      - minor
      - In mode ``shift`` it is an ordinary input with a 4 ns budget. It is held at 0 only in ``func``.
-     - ``signoff`` timing, mode ``shift``, in the whole runs of both levels, and flat timing in mode ``shift``. The flow buffers ``scan_en`` as an ordinary input (run 11). Setup in shift passes flat with 1,274 ps to spare; hold in shift fails at the top by 589.5 ps, like hold in func (run 16).
+     - ``signoff`` timing, mode ``shift``, in the whole runs of both levels, and flat timing in mode ``shift``. The flow buffers ``scan_en`` as an ordinary input (run 11). Setup in shift passes flat with 1,353.6 ps to spare; hold in shift fails flat by 333.7 ps, like hold in func, because the top's hold is not repaired (run 19).
      - fails on hold
    * - S1
      - Turned SRAMs cannot be built, because the fins of a finFET process run one way. The abstracts have no transistors, so placement, DRC and LVS would all pass.
@@ -169,5 +169,6 @@ models pass under ``make model``; their four findings on the rules are fixed in
 the specification (section 3.3) and run as directed cases in ``test=timeout``
 and ``test=sos_phase``. The scan shift simulation, the four-state
 simulation and the loop ran on the final netlists of both levels and pass
-(run 16). The timing and IR-drop checks of ``signoff`` ran whole on both
-routed levels and fail as listed in ``signoff/pending``.
+(runs 16 and 19). The timing and IR-drop checks of ``signoff`` ran on both
+routed levels of run 19 (the top without the decks in one run, drc in
+another) and fail as listed in ``signoff/pending``.

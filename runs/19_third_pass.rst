@@ -197,3 +197,114 @@ Recheck         476    358    78     45     33     0      0      13
 ==============  =====  =====  =====  =====  =====  =====  =====  =====
 
 The wire is 743,805 um, 274,853 um of it on M7.
+
+6. Sign-off of the top
+======================
+
+A whole run of the top had been killed for memory in runs 16 and 17, in the
+drc windows and in lvs. It ran here as two runs side by side: every group
+but the decks (``--only project,function,logic,layout,timing -j 6``) into
+the default folder, so that flat timing and the own checks read it, and drc
+alone (``--only drc -j 4 --out build/signoff_core_drc``), with a watch that
+would have stopped it below 4 GB of free memory; free memory stayed at
+22 GB or more. lvs was not run again: alone it had been killed at 49 GB
+(run 17), and the top's GDS holds the same four slices.
+
+The run without the decks:
+
+==============  ==============================================  ==================
+Check           Run 19                                          Run 16
+==============  ==============================================  ==================
+routing         2,918 violations in the routing check, none     12,238 violations
+                on M8
+ir              passes: 1.84 % on VSS, 1.66 % on VDD at the     38.13 %, 37.95 %
+                worst point (limit 2.5 %)
+slack           setup -127.5 ps at SS (egress merge reset of    -650.6 ps,
+                output 11 to the merge of output 14, 204        -589.5 ps
+                endpoints); hold -267.1 ps at SS, -220.0 ps
+                at FF (``scan_in[2]`` to ``u_ahb_regs``)
+electrical      484 pins over the slew limit at SS (worst       1,361 pins, worst
+                838 ps); 4 placement buffers at 103 fF          1.249 ns
+                against 92 fF
+clocks          port registers 146.7 ps from the mean arrival   429 ps, 1,111 ps
+                at SS (379 of 2,495), clock slew 253.6 ps at
+                TT (222 pins)
+power           385.3 mW, 358.5 mW of it in the macros: the
+                four slices and the two schedule tables
+equiv           passes with the 292 split clock gates
+==============  ==============================================  ==================
+
+It took 49 minutes and ended::
+
+    SIGNOFF FAIL sf_core (not signed off): 21 passed; failed: ir, record;
+    open: routing, slack, clocks, electrical, levels; not applicable:
+    frozen, antenna, rebuilt, faults; not run: drc, lvs
+
+ir failed only on its pending row of run 16, since the drop now passes;
+the row is gone. record failed because the top's figures have never been
+written to ``runs/signoff.csv``: its whole runs were killed, and this run
+had no ``--record``. Both are listed; a run with ``--record`` was started
+after this one.
+
+The setup path of run 16, ``lock_limit`` to ``timer_expire``, is no longer
+among the failing ones: its 254 ps of skew came from the AHB gate, which
+now drives no more than 8 registers.
+
+7. Flat timing and the project's own checks
+===========================================
+
+``make flat-timing FLAT_FROM=signoff`` on the sign-off netlists and
+parasitics of both levels:
+
+======  ======  =========  ===========  =========  =========  ===========  =========
+Mode    Corner  Setup WNS  TNS          Violating  Hold WNS   TNS          Violating
+======  ======  =========  ===========  =========  =========  ===========  =========
+func    slow    -246.1     -142,986.5   2,291      -333.7     -233,371.4   4,637
+func    fast    88.6       0.0          0          -255.7     -277,959.1   7,628
+shift   slow    1,353.6    0.0          0          -333.7     -236,271.7   4,701
+shift   fast    1,680.2    0.0          0          -255.7     -290,776.0   7,992
+======  ======  =========  ===========  =========  =========  ===========  =========
+
+The worst setup path runs from ``u_schedule.sched[40]`` into
+``u_slice0/g_capture[1].sched_byte_q[8]``, across a slice pin; the top's
+run times the slice by its Liberty model and reads -127.5 ps. The worst
+hold path is ``scan_in[2]`` to ``u_ahb_regs.request_addr[2]``.
+
+``make check-clock-levels FLAT_FROM=signoff`` (ps, slow corner)::
+
+    top registers      11947  779.0 - 1003.8, mean 848.5
+    u_slice0 registers  8282  pin 353.5, 705.2 - 808.1, mean 751.0
+    u_slice2 registers  8282  pin 345.8, 693.8 - 796.7, mean 739.6
+    FAIL slice insertion: 454.6 ps, budget 400 ps
+    FAIL skew inside a slice: 102.9 ps, budget 60 ps
+    PASS slice clock pins: spread 7.6 ps, budget 20 ps
+    FAIL top insertion: 1003.8 ps, budget 750 ps
+    FAIL top against slice registers: +101.7 ps, budget 20 ps
+    FAIL skew between levels: -255.4 ps over 6632 register pairs
+    FAIL port registers: +221.4 ps from the mean, budget 30 ps
+
+The top's registers are now 101.7 ps late on the slices' registers rather
+than 138 ps (run 16), and they spread over 225 ps rather than 538 ps. The
+tree was balanced against the slice views after the slice's tree, whose
+insertion is shorter than that of the routed slice; the next pass should
+balance the slice clock pins against the routed slice's insertion.
+
+The other own checks on the run 19 databases:
+
+* ``make check-sim``: scan shift passes through 21 chains (45,041 flops,
+  longest 2,389, 2,453 shift cycles); no control output is unknown after
+  reset (88 outputs and 7 register reads over 69 cycles); the loop is 14
+  cycles on the final netlists (limit 16).
+* ``make check-phys``: SLVT 8.1 % slice, 11.6 % top, 8.9 % core; north band
+  53.4 %, south band 29.5 % (limit 55 % for the bands), west end 33.3 %,
+  channels 55.6, 53.2 and 48.7 %, which the limit does not cover; channels
+  4.32 um wide. All pass.
+* ``make check-bus-plan``: fails with 1,037 top wire and via shapes over the
+  slices on layers other than M7 (13,484 in run 15), none on M8; the slice
+  pins' nets are all routed, with no station and no feedthrough.
+* ``make check-trace-fails`` on the top: the reference trace finds 492,894
+  pins of 58,044 nets with no open, 120 shorts joining 384 nets and no pin
+  without metal, in 8.5 minutes. The damaged copy, cut at (681.057, 52.484)
+  on M3 and bridged between ``ing_data[1000]`` and ``ing_data[1001]`` on M5,
+  shows ``g_port[15].u_egress_merge.out_data[14]`` open in 2 pieces and the
+  short of exactly those two nets.

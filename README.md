@@ -55,7 +55,7 @@ every timing figure is an estimate.
 | Top clock tree, hold | met | not repaired after the tree; repair ran out of buffers in run 15 | run 19 |
 | Top registers' clock arrival | within 20 ps of the slices' registers (section 12) | 730 to 895 ps ungated, up to 926 ps gated, after the tree's repair | run 19, `make report-clock-arrivals` |
 | Slice routing | no overflow, no violation | 44,992 overflow; 54,161 router violations, 2,536 DRC markers and 304 LVS shorts after two iterations | run 19 |
-| Top routing | no overflow, no violation | 18,003 overflow; 3,907 router violations after two iterations, none on M8 | run 19 |
+| Top routing | no overflow, no violation | 18,003 overflow; 3,907 router violations after two iterations, 2,918 in the sign-off's routing check, none on M8 | run 19 |
 | Top connectivity (stand-in for the top's lvs) | no open, no short | 492,894 pins of 58,044 nets: no open, 120 shorts joining 384 nets, no pin without metal | run 19, `make check-trace` |
 | Loop from dispatch to next decision | at most 16 cycles | 14 cycles on RTL; 14 on the final netlists | bench; `make check-loop-netlist`, run 19 |
 | Offered load at 40 % | at least 39.5 % | 40.00 % | bench, test=workload |
@@ -65,11 +65,11 @@ every timing figure is an estimate.
 | Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff, commit 5c5c041 |
 | Mutants caught, slice | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff, commit 5c5c041 |
 | SLVT share | at most 28 % of cells | 8.1 % slice, 11.6 % top, 8.9 % core (routed) | `make check-phys`, run 19 |
-| Bands and channels, routed | at most 55 % | north band 53.4 %, south band 29.5 %, channels 48.7 to 55.6 %, without hold repair | `make check-phys`, run 19 |
+| Top bands, routed | at most 55 % | north band 53.4 %, south band 29.5 %, without hold repair (the channels, which the limit does not cover, 48.7 to 55.6 %) | `make check-phys`, run 19 |
 | Channel width at the top | at most 10 um | 4.32 um | `make check-phys`, run 19 |
 | Slice clock insertion and skew | budgets of section 12 | 401 ps mean arrival; port registers 57.1 ps from the mean (limit 50 ps) | run 19 (signoff) |
 | Slice power in the workload | none | 85.7 mW, 54.8 mW of it in the SRAMs | run 19 (signoff) |
-| Static IR drop | 3 % per rail (2.5 % top, 0.5 % slice) | slice 0.83 % VSS, 0.66 % VDD; top 1.84 % VSS, 1.66 % VDD at the worst point | run 19 (signoff) |
+| Static IR drop | 3 % per rail (2.5 % top, 0.5 % slice) | slice 0.83 % VSS, 0.66 % VDD; top 1.84 % VSS, 1.66 % VDD at the worst point; both levels added, 2.97 % VSS and 2.57 % VDD of 0.63 V | run 19 (signoff), `make check-ir-sum` |
 | Clock levels, extracted | budgets of section 12 | slice insertion 454.6 ps, skew 102.9 ps; slice clock pins within 7.6 ps; top registers 779 to 1,004 ps, mean 101.7 ps after the slices' | run 19, `make check-clock-levels` |
 | Scan shift through all 21 chains | every chain | passes on the final netlists, longest chain 2,389 flops | `make check-scan-shift`, run 19 |
 | Control outputs known after reset | no unknown | none unknown on the final netlists (88 outputs, 69 cycles) | `make check-four-state`, run 19 |
@@ -101,7 +101,8 @@ Closed:
   dirty.
 - The top's static IR drop within its 2.5 % share: 1.84 % on VSS and 1.66 %
   on VDD (run 19), after the slice's supply pins were written in pieces and
-  the M9 straps widened to 8.0 um (run 17).
+  the M9 straps widened to 8.0 um (run 17). Both levels together drop
+  2.97 % on VSS and 2.57 % on VDD, within 3 % (`make check-ir-sum`).
 - No signal wire on M8 in the routed top (run 19).
 - Scan shift through all 21 chains, no unknown control output after reset,
   and the loop of 14 cycles, all on the final netlists (run 19).
@@ -114,11 +115,12 @@ Open (each miss is listed in `signoff/pending` with its figure and cause):
   tracks (run 18); the band is short of horizontal capacity (review R5).
 - Slice timing and power: setup -214.0 ps at SS, hold -13.3 ps at FF, port
   registers 57.1 ps from the mean clock arrival, 573 pins over the slew
-  limit, and an IR drop of 0.83 % against the slice's 0.5 % share (run 19).
+  limit, and an IR drop of 0.83 % against the slice's 0.5 % share (run 19);
+  the drops of both levels add up to 2.97 % and stay within the 3 %.
 - Top routing: 18,003 global overflow, vertical over `u_slice1` and
   `u_slice2` on M7, and 3,907 router violations after two iterations
-  (run 19); 1,037 top wire and via shapes lie over the slices on layers
-  other than M7.
+  (run 19), 2,918 of them in the sign-off's routing check; 1,037 top wire
+  and via shapes lie over the slices on layers other than M7.
 - Top clock tree: after the tree the top's registers arrive 779 to 1,004 ps
   after the clock edge, 101.7 ps after the mean of the slices' registers
   (budget 20 ps), and hold is not repaired: -267.1 ps at SS in the top alone,
