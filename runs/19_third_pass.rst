@@ -246,6 +246,18 @@ written to ``runs/signoff.csv``: its whole runs were killed, and this run
 had no ``--record``. Both are listed; a run with ``--record`` was started
 after this one.
 
+drc alone took 91 minutes beside the other run and ended::
+
+    OPEN  drc  3 of 24 items passed, 5451 s
+    note: the deck ran on 194 of the die's 966 windows
+    note: 136813 markers lie in 17 rules that stock blocks break too
+
+It found 5,096 markers in 21 rules beside the stock classes: M4 spacing and
+bends (464, 488 and 662 markers), M5 vertical spacing (714), M6 bends and
+spacing (150, 134 and 390) and fewer of others. Many lie at x = 38.3 to
+39.3 um, where the top's wires reach the slices' west pins, the rest in the
+congested routing. This is the first drc figure of the top.
+
 The setup path of run 16, ``lock_limit`` to ``timer_expire``, is no longer
 among the failing ones: its 254 ps of skew came from the AHB gate, which
 now drives no more than 8 registers.

@@ -55,7 +55,7 @@ every timing figure is an estimate.
 | Top clock tree, hold | met | not repaired after the tree; repair ran out of buffers in run 15 | run 19 |
 | Top registers' clock arrival | within 20 ps of the slices' registers (section 12) | 730 to 895 ps ungated, up to 926 ps gated, after the tree's repair | run 19, `make report-clock-arrivals` |
 | Slice routing | no overflow, no violation | 44,992 overflow; 54,161 router violations, 2,536 DRC markers and 304 LVS shorts after two iterations | run 19 |
-| Top routing | no overflow, no violation | 18,003 overflow; 3,907 router violations after two iterations, 2,918 in the sign-off's routing check, none on M8 | run 19 |
+| Top routing | no overflow, no violation | 18,003 overflow; 3,907 router violations after two iterations, 2,918 in the sign-off's routing check, none on M8; 5,096 DRC markers | run 19 |
 | Top connectivity (stand-in for the top's lvs) | no open, no short | 492,894 pins of 58,044 nets: no open, 120 shorts joining 384 nets, no pin without metal | run 19, `make check-trace` |
 | Loop from dispatch to next decision | at most 16 cycles | 14 cycles on RTL; 14 on the final netlists | bench; `make check-loop-netlist`, run 19 |
 | Offered load at 40 % | at least 39.5 % | 40.00 % | bench, test=workload |
@@ -129,7 +129,10 @@ Open (each miss is listed in `signoff/pending` with its figure and cause):
 - Top setup: -127.5 ps at SS in the top alone, -246.1 ps flat from the
   schedule registers into `u_slice0` (run 19).
 - The top's whole sign-off run was killed for memory twice (runs 16, 17);
-  in run 19 it ran as two runs, every group but the decks, and drc alone.
+  in run 19 it ran as two runs, every group but the decks, and drc alone,
+  which found 5,096 markers beside the stock classes on 194 of 966 windows,
+  many where the top's wires reach the slices' west pins. The top's figures
+  are not yet in `runs/signoff.csv`.
   The top's lvs cannot run on this machine: alone, it was killed at 49 GB
   (run 17). It stays open as a `tool:` row, and the project's pin trace
   (`make check-trace`) stands in for it: 120 shorts joining 384 nets in the
