@@ -243,8 +243,15 @@ It took 49 minutes and ended::
 ir failed only on its pending row of run 16, since the drop now passes;
 the row is gone. record failed because the top's figures have never been
 written to ``runs/signoff.csv``: its whole runs were killed, and this run
-had no ``--record``. Both are listed; a run with ``--record`` was started
-after this one.
+had no ``--record``. The ir row was removed and a row for record listed,
+and the same run was made again with ``--record`` (41 minutes). It gave the
+same figures (setup -127.5 ps, hold -267.1 ps), wrote the top's 18 figures
+to ``runs/signoff.csv``, and failed only on that record row, which it had
+made stale and which is now gone::
+
+    SIGNOFF FAIL sf_core (not signed off): 22 passed; failed: record;
+    open: routing, slack, clocks, electrical, levels; not applicable:
+    frozen, antenna, rebuilt, faults; not run: drc, lvs
 
 drc alone took 91 minutes beside the other run and ended::
 

@@ -46,3 +46,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 19g,sf_core,sign-off without the decks,-0.128,,-0.267,,,,19_third_pass.rst
 19i,core,flat timing extracted (func SS),-0.246,-142.987,-0.334,,,,19_third_pass.rst
 19h,sf_core,sign-off drc alone,,,,,5096,,19_third_pass.rst
+19j,sf_core,sign-off without the decks (with --record),-0.128,,-0.267,,,,19_third_pass.rst

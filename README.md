@@ -131,8 +131,9 @@ Open (each miss is listed in `signoff/pending` with its figure and cause):
 - The top's whole sign-off run was killed for memory twice (runs 16, 17);
   in run 19 it ran as two runs, every group but the decks, and drc alone,
   which found 5,096 markers beside the stock classes on 194 of 966 windows,
-  many where the top's wires reach the slices' west pins. The top's figures
-  are not yet in `runs/signoff.csv`.
+  many where the top's wires reach the slices' west pins. A second run
+  without the decks, with `--record`, wrote the top's figures to
+  `runs/signoff.csv` and failed only on the pending row it made stale.
   The top's lvs cannot run on this machine: alone, it was killed at 49 GB
   (run 17). It stays open as a `tool:` row, and the project's pin trace
   (`make check-trace`) stands in for it: 120 shorts joining 384 nets in the
