@@ -25,8 +25,8 @@ and the south band.
 2 Lanes Between Mirrored Slices
 ===============================
 
-Each row carries the buses below in each direction, 416 bits, and 832 bits
-in all. The two rows together carry 1,664 bits lengthwise, all inside the
+Each row carries the buses below in each direction, 328 bits, and 656 bits
+in all. The two rows together carry 1,312 bits lengthwise, all inside the
 slices. A lane runs from a pin on the north or south edge of the near
 slice along the slice to its inner edge, then across the middle channel to
 the inner edge of the mirror. Lane i of one slice meets lane 7-i of the

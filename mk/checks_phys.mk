@@ -41,24 +41,32 @@ check-phys-fails:
 	grep '^FAIL channel widths: .*; row channel u_slice0/u_slice2 [0-9.]* um' $(PHYS_OUT)/check_phys_fails.log
 
 # ============================================================================
-# Bus plan on the routed top
+# Bus plan of both levels
 # ============================================================================
 
 check-bus-plan:
 	$(call phys_run,check_bus_plan,check_bus_plan,$(PHYS_DB),$(PHYS_SLICE_DB))
 
-# An M5 wire across a slice, a top cell on one, a station and a feedthrough.
-# The routed top is damaged, so that no other fault can hide these.
+# Wires off their layers over two slices, in the middle channel and in the
+# south band, one outside its column, a lane removed, and stations on a lane
+# in the top and inside the slice. The routed levels are damaged, so that no
+# other fault can hide these.
+BUS_PLAN_FAILS_LOG := $(PHYS_OUT)/check_bus_plan_fails.log
+
 check-bus-plan-fails:
 	@mkdir -p $(PHYS_OUT)
 	$(call phys_run,check_bus_plan,check_bus_plan_fails,$(PHYS_DB),$(PHYS_SLICE_DB)) \
-	  CHECK_DAMAGE=$(ROOT)/tests/cases/bus_plan_damage.tcl > $(PHYS_OUT)/check_bus_plan_fails.log 2>&1; \
-	  test $$? -ne 0
-	grep '^  problem: top wires over the slices on M7 only: .* on M5 over u_slice1' $(PHYS_OUT)/check_bus_plan_fails.log
-	grep '^  problem: no top cell inside a slice: .*stray_buffer inside u_slice2' $(PHYS_OUT)/check_bus_plan_fails.log
-	grep '^  problem: no feedthrough in sf_slice: wr_valid\[0\] to lock_expired' $(PHYS_OUT)/check_bus_plan_fails.log
-	grep '^  problem: column registers at the slice pins: u_slice0/ack_ok\[5\] behind 1 station' \
-	  $(PHYS_OUT)/check_bus_plan_fails.log
+	  CHECK_DAMAGE=$(ROOT)/tests/cases/bus_plan_damage.tcl > $(BUS_PLAN_FAILS_LOG) 2>&1; test $$? -ne 0
+	grep '^  problem: layers of the control buses: .* on M5 over u_slice1 at' $(BUS_PLAN_FAILS_LOG)
+	grep '^  problem: layers of the column buses: .* on M5 over u_slice0 at' $(BUS_PLAN_FAILS_LOG)
+	grep '^  problem: layers of the column buses: .* on M7 over u_slice3 outside column 12 at' $(BUS_PLAN_FAILS_LOG)
+	grep '^  problem: layers of the lanes in the middle channel: .* on M3 at' $(BUS_PLAN_FAILS_LOG)
+	grep '^  problem: layers of the egress pieces: .* lengthwise on M7 at' $(BUS_PLAN_FAILS_LOG)
+	grep '^  problem: lanes, dispatch: u_slice2/fwd_dsp_tag\[13\] has no net in sf_core' $(BUS_PLAN_FAILS_LOG)
+	grep '^  problem: lanes, ingress beat: u_slice1/fwd_wr_data\[40\] behind 1 station' $(BUS_PLAN_FAILS_LOG)
+	grep '^  problem: lanes, acknowledge: sf_slice far_ack\[3\] behind 1 station' $(BUS_PLAN_FAILS_LOG)
+	grep '^  problem: feedthroughs in sf_slice: far_ack\[3\] to pass_ack\[3\] is no feedthrough' \
+	  $(BUS_PLAN_FAILS_LOG)
 
 # ============================================================================
 # Lanes between mirrored slices
