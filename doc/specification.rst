@@ -1313,14 +1313,27 @@ pairs of both layers in their span, lane 0 to the north, and 560 of the
 921 inner pins lie on M4 and 361 on M6. The floorplan check holds every pair to
 one layer and one track pitch apart.
 
-The slice grid has M1 and M2 followpins, M5 straps 0.12 um wide and M6
-straps 0.16 um wide, both at a 5.4 um pitch, and extra M5 straps at 5.4 um
-over each SRAM that join its M4 rails to the M6 straps. The 11 VDD and
-11 VSS straps on M6 are the supply pins. The M6 straps were 0.288 um wide
-and the SRAM straps 2.7 um apart until run 24. The narrower straps give the
-global router 313,596 units of M6 capacity after its reserve (run 24a),
-against 299,546 with the wider straps (run 20), and their drop has not been
-measured.
+The slice grid has M1 and M2 followpins, M5 straps 0.12 um wide at a
+2.7 um pitch and M6 straps 0.16 um wide at a 5.4 um pitch, and extra M5
+straps 0.216 um wide at 2.7 um over each SRAM that join its M4 rails to the
+M6 straps. The 11 VDD and 11 VSS straps on M6 are the supply pins. An SRAM
+draws 6.9 mW in the workload, most of the slice's 84 mW, and its drop lies
+mostly in the vias from M6 through M5 to its rails. The table below gives
+the worst drop that ``signoff`` read for each grid on the routed slice of
+run 24j, with only the grid built again.
+
+============================================  ==============  ==================
+Grid                                          Worst drop      Where
+============================================  ==============  ==================
+Core M5 at 5.4, SRAM M5 0.12 at 5.4 (24j)     1.04 %          every SRAM
+Core M5 at 5.4, SRAM M5 0.12 at 2.7           0.63 %          every SRAM
+Core M5 at 5.4, SRAM M5 0.216 at 2.7          0.59 %          rows between SRAMs
+Core M5 at 2.7, SRAM M5 0.216 at 2.7          0.46 %          every SRAM
+============================================  ==============  ==================
+
+At a 5.4 um core pitch the rows in a gap between two SRAMs were fed from a
+single strap pair, and cells 5 um from it dropped 0.56 %. The slice uses
+13 % of M5 for signals (run 25), so the denser M5 costs no routing.
 
 The slices of runs 13 to 19 were 642 x 26 um and stacked, and their SRAMs
 filled 83 % of the slice height. Over an inner SRAM 360 to 580 nets met

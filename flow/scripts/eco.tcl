@@ -15,6 +15,16 @@ set block [ord::get_db_block]
 # both corners take the same parasitics.
 read_spef $::env(RESULTS_DIR)/5_4_eco.spef
 
+# Port budgets against the routed tree
+# The flow's SDC names the register of mean clock arrival that the tree
+# gave when it was built, from placement estimates. Sign-off chooses it
+# again on the extracted layout. In run 24j they differed by 47 ps at an
+# input port, and the ECO read +0.2 ps where sign-off read -21.9 ps. The
+# committed SDC is therefore read again once the parasitics are in.
+set ::clock_tree_built 1
+read_sdc $::env(SF_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
 # Cells and connections before the repair
 # Filler makes way for the new cells and is placed again after them.
 remove_fillers
@@ -40,7 +50,63 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 # Setup is repaired without new buffers: rebuffering stopped on a tree that
 # it could not build from the routes of a routed database (RSZ-0074).
-repair_timing_helper -setup -sequence "sizeup,swap,vt_swap" -skip_gate_cloning
+# Slew, capacitance and fan-out first, with the margins of the flow's own
+# repair: on routed wires 116 pins exceeded the slew limit at SS (run 24j).
+repair_design -slew_margin 10 -cap_margin 10
+
+# Clock leaves
+# The tree builder sizes a leaf buffer for its fan-out, and a few leaves
+# whose registers stand apart reached 74 ps of clock slew at TT once routed,
+# against 60 ps (run 24j). The driver of each leaf whose slowest sink exceeds
+# the threshold at the slow corner is replaced by the next larger buffer.
+set clock_slew_ps $::env(SF_ECO_CLOCK_SLEW)
+set resized 0
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_* [$inst getName]] } {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set pin [get_pins -quiet [$iterm getName]]
+    if { $pin == "" } {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    set worst [expr { max($worst, $slew) }]
+  }
+  if { $worst <= $clock_slew_ps } {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  if { ![dict exists $sizes $master] } {
+    utl::warn FLW 964 "Clock buffer [$inst getName] is a $master, which this\
+      stage does not resize ([format %.1f $worst] ps)."
+    continue
+  }
+  set next [dict get $sizes $master]
+  if { $next == $master } {
+    utl::warn FLW 961 "Clock buffer [$inst getName] ($master) drives\
+      [format %.1f $worst] ps and is the largest."
+    continue
+  }
+  replace_cell [get_cells [$inst getName]] $next
+  incr resized
+  utl::info FLW 962 "Clock buffer [$inst getName]: [format %.1f $worst] ps,\
+    $master to $next."
+}
+utl::info FLW 963 "$resized clock buffers resized."
+
+# Setup keeps a small margin for the difference between the two extractions
+# of this stage and sign-off's; hold keeps the flow's.
+repair_timing_helper -setup -sequence "sizeup,swap,vt_swap" -skip_gate_cloning \
+  -setup_margin $::env(SF_ECO_SETUP_MARGIN)
 repair_timing_helper -hold
 
 # Only new and resized cells move: every other placed cell is locked while

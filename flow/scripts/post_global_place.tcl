@@ -4,6 +4,10 @@
 
 source $::env(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 
+# Bare lanes across the block get a buffer
+source $::env(PROJECT_ROOT)/flow/scripts/feedthrough.tcl
+buffer_feedthroughs $::env(SF_FEEDTHROUGH_BUFFER)
+
 # Buffers added by timing-driven placement have no supply connection yet
 global_connect
 

@@ -66,10 +66,11 @@ if { $corner == "slow" } {
   close $file
   # Supply pins in pieces
   # The top's IR analysis draws a block's current at the middle of each of
-  # its pin shapes. Five straps 642 um long put all the current of a slice at
-  # five points and read a drop of 38 % there. Each strap is therefore written
-  # as pieces of one M5 strap pitch, so that the current enters along the
-  # strap as it does through the slice's own M5 straps.
+  # its pin shapes. Straps the length of the slice put all its current at a
+  # few points; on the stacked floorplan that read a drop of 38 % there. Each
+  # strap is therefore written as pieces of 5.4 um (two pitches of the
+  # slice's M5 straps), so that the current enters along the strap as it
+  # does through the slice's own M5 straps.
   set piece 5.4
   set clipped {}
   set in_obs 0

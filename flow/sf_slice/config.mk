@@ -87,6 +87,8 @@ export DETAIL_PLACEMENT_ARGS  = -max_displacement {6000 212}
 
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
 export SF_SCAN_CHAINS         = 0 1 2 3
+# A lane that crosses the slice from pin to pin gets this buffer
+export SF_FEEDTHROUGH_BUFFER  = BUFx2_ASAP7_75t_R
 
 # ============================================================================
 # Clock tree
@@ -124,6 +126,16 @@ export SF_GRT_LAYER_ADJUST          = M4 0.15 M5 0.15 M6 0
 
 # The router runs to completion. Runs 13 to 19 stopped it after iterations
 # 0 and 1, when iteration 0 alone took 40 minutes on the congested slice.
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# Leaf drivers whose slowest sink exceeds this slew at SS are enlarged. The
+# clock pins over 60 ps at TT in run 24j had 101 to 105 ps at SS, the next
+# ones 67 ps; 75 ps keeps room against the TT limit at a ratio of 1.42.
+export SF_ECO_CLOCK_SLEW   = 75
+export SF_ECO_SETUP_MARGIN = 5
 
 # ============================================================================
 # Finishing

@@ -12,7 +12,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 straps every 2.7 um. At 5.4 um the rows in the gaps between SRAMs were
+# fed from one strap pair, and cells 5 um from it dropped 0.56 %, against
+# 0.5 % (run 24j). The slice uses 11 % of M5 for signals.
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.3
 # The M6 straps carry current only from the top's M7 straps, which cross each
 # of them every 10.8 um, to the M5 straps. At 0.288 um they took 14 % of the
 # M6 tracks, and M6 overflowed where the lanes converge (run 22j).
@@ -24,10 +27,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # SRAM rails
 # The M4 rails of an unturned SRAM run east-west, so extra M5 straps over the
 # macro cross every rail and carry it up to the M6 straps of the core grid.
-# One pair every 5.4 um leaves M5 over the SRAMs to the signals that cross
-# them (run 22j: every 2.7 um, with M5 overflowing over SRAMs 4 and 5).
+# An SRAM draws 6.9 mW in the workload, and its drop is mostly in the vias
+# between M6, M5 and its rails. Pairs of 0.12 um every 5.4 um dropped 1.04 %
+# (run 24j), every 2.7 um 0.63 %, and 0.216 um wide every 2.7 um 0.46 %.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells fakeram7_128x64 -orient {R0 R180 MX MY} -halo {0.0 0.0 0.0 0.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
