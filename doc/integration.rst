@@ -315,9 +315,9 @@ listed below as width and pitch of a VDD and VSS pair, in um
 Layer    ``sf_core``                                                 ``sf_slice``
 =======  ==========================================================  =================================
 M1, M2   followpins 0.018 at 0.54                                    as the top
-M5       0.12 at 5.4, and 0.12 at 2.7 over each schedule table       0.12 at 5.4, and 0.12 at 5.4
+M5       0.12 at 5.4, and 0.12 at 2.7 over each schedule table       0.12 at 2.7, and 0.216 at 2.7
                                                                      over each SRAM
-M6       0.288 at 5.4, none in the middle channel                    0.16 at 5.4, the supply pins
+M6       0.16 at 5.4, none in the middle channel                     0.16 at 5.4, the supply pins
                                                                      (11 VDD, 11 VSS)
 M7       0.288 at 10.8                                               none
 M8       1.6 at 21.6                                                 none

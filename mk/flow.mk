@@ -55,6 +55,11 @@ slice_views = $(1)/sf_slice.lef $(1)/sf_slice_SS.lib $(1)/sf_slice_TT.lib $(1)/s
 views_sf_core := $(call slice_views,$(BUILD)/sf_slice/early)
 cts_views_sf_core := $(call slice_views,$(BUILD)/sf_slice)
 final_views_sf_core := $(call slice_views,$(BUILD)/sf_slice) $(BUILD)/sf_slice/final.gds
+# The top's keys name the slice's keys that decide these views, not the views
+# themselves, because a make that runs the slice rewrites the views after
+# it has read the keys, and the next make would start the top again.
+view_keys_sf_core := $(BUILD)/sf_slice/keys/views
+routed_view_keys_sf_core := $(BUILD)/sf_slice/keys/views $(BUILD)/sf_slice/keys/final
 # Views folder for the stages from the tree on (the slice reads none)
 tree_views = $(if $(filter sf_core,$(1)),,cts)
 
@@ -67,23 +72,23 @@ $(foreach level,sf_slice sf_core,\
     $(wildcard flow/$(level)/fences.tcl) $(wildcard flow/$(level)/fastroute.tcl) \
     flow/scripts/fence_util.tcl flow/scripts/scan_replace.tcl \
     flow/scripts/pin_util.tcl \
-    $(wildcard $(views_$(level))); $(call config_section,$(level),Floorplan)) \
+    $(wildcard $(view_keys_$(level))); $(call config_section,$(level),Floorplan)) \
   $(call write_key,$(level),place,sha1sum $(BUILD)/$(level)/keys/floorplan; \
-    sha1sum flow/scripts/scan_stitch.tcl flow/scripts/post_global_place.tcl \
+    sha1sum flow/scripts/scan_stitch.tcl flow/scripts/post_global_place.tcl flow/scripts/feedthrough.tcl \
       $(wildcard flow/$(level)/post_global_place.tcl); \
     $(call config_section,$(level),Placement)) \
   $(call write_key,$(level),cts,sha1sum $(BUILD)/$(level)/keys/place; \
     sha1sum flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl $(wildcard flow/$(level)/*_cts.tcl) \
-      $(wildcard $(cts_views_$(level))); \
+      $(wildcard $(routed_view_keys_$(level))); \
     $(call config_section,$(level),Clock tree)) \
   $(call write_key,$(level),route,sha1sum $(BUILD)/$(level)/keys/cts flow/scripts/global_route.tcl; \
     $(call config_section,$(level),Routing)) \
   $(call write_key,$(level),detail,sha1sum $(BUILD)/$(level)/keys/route; \
     $(call config_section,$(level),Detailed routing)) \
   $(call write_key,$(level),eco,sha1sum $(BUILD)/$(level)/keys/detail flow/scripts/eco_extract.tcl \
-    flow/scripts/eco.tcl) \
+    flow/scripts/eco.tcl; $(call config_section,$(level),ECO)) \
   $(call write_key,$(level),final,sha1sum $(BUILD)/$(level)/keys/eco; \
-    sha1sum /dev/null $(wildcard flow/$(level)/final*.tcl) $(wildcard $(final_views_$(level))); \
+    sha1sum /dev/null $(wildcard flow/$(level)/final*.tcl) $(wildcard $(routed_view_keys_$(level))); \
     $(call config_section,$(level),Finishing)) \
   $(call write_key,$(level),views,sha1sum $(BUILD)/$(level)/keys/place flow/scripts/write_views.tcl))
 

@@ -101,3 +101,9 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 24j,sf_slice,detailed route (12 threads),,,,,0,,24_slice_margin.rst
 24j,sf_slice,ECO on the routed database (extracted),0.000,0.000,-0.004,,0,,24_slice_margin.rst
 24u,sf_core,global route after the tree (views of the routed slice of 24j; no hold repair after the tree),-0.349,-27.499,-0.357,2088,,,24_slice_margin.rst
+25,sf_slice,IR experiments on the routed slice of 24j (grid rebuilt; signoff --only ir; best: core M5 at 2.7 um and SRAM M5 0.216 um at 2.7 um; 0.462 % worst),,,,,,,25_grid_and_tree.rst
+25,sf_slice,global route (M5 grid at 2.7 um; feedthrough buffers),-0.013,,-0.006,0,,,25_grid_and_tree.rst
+25,sf_slice,detailed route,,,,,0,,25_grid_and_tree.rst
+25,sf_slice,ECO extraction before repair with the flow's SDC read again (ECO stopped; machine replaced),-0.075,-3.615,-0.011,,,,25_grid_and_tree.rst
+25t,sf_core,global route after the tree (views of 24j; 30 congestion passes; reserves 0.15 on M3 to M5; M6 straps 0.16 um),-1.424,,-0.508,1193,,,25_grid_and_tree.rst
+25t2,sf_core,global route after the tree (25t placement; clock gates on leaf outputs; hold repair after the tree),-0.972,,-0.363,1120,,,25_grid_and_tree.rst

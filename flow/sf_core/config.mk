@@ -135,19 +135,20 @@ export HOLD_SLACK_MARGIN      = 15
 export CTS_CLUSTER_SIZE       = 6
 export CTS_CLUSTER_DIAMETER   = 15
 export SF_GATE_MAX_SINKS      = 8
-# Setup repair only after the tree; hold waits for a balanced tree
-# (post_cts.tcl, run 15)
-export SF_CTS_HOLD_REPAIR     = 0
+# Hold is repaired after the tree, with the clock gates on the leaves
+export SF_CTS_HOLD_REPAIR     = 1
 
 # ============================================================================
 # Routing
 # ============================================================================
 
-# First pass: overflow is reported rather than stopping the run, and the
-# router gives up early, so that a congested layout is still routed and
-# measured. Thirty congestion passes and the repair after global routing took
-# over an hour on the slice and left 61,628 overflow (run 13).
-export GLOBAL_ROUTE_ARGS            = -congestion_iterations 5 -allow_congestion -verbose
+# Overflow is reported rather than stopping the run, so that a congested
+# layout is still measured. Thirty congestion passes took the overflow from
+# 2,088 to 1,193, but by detours of up to eight times a net's span, which
+# read as -1.4 ns of setup at global route (run 25t).
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -allow_congestion -verbose
+# M3 to M5 keep 0.15 of their tracks, as in the slice, instead of 0.25
+export SF_GRT_LAYER_ADJUST          = M3 0.15 M4 0.15 M5 0.15
 # The global router blocked M7 over the slices while it was the highest
 # routing layer; routing globally up to M8 with no capacity there frees it.
 export SF_GRT_SHADOW_LAYER          = M8
@@ -166,6 +167,15 @@ export SF_GRT_NO_NDR                = 1
 # overflowed by about 48,000, mostly at the west end of the slices, and on the
 # slice with 61,012 two iterations took 90 minutes.
 export DETAILED_ROUTE_END_ITERATION = 1
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# As in the slice: leaf drivers over 75 ps of clock slew at SS are enlarged,
+# and setup is repaired with 5 ps of margin.
+export SF_ECO_CLOCK_SLEW   = 75
+export SF_ECO_SETUP_MARGIN = 5
 
 # ============================================================================
 # Finishing

@@ -22,7 +22,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+# M6 straps of 0.16 um, as in the slice: at 0.288 um a pair took 14 % of the
+# M6 tracks in the bands, where M6 overflowed most (run 24u).
+add_pdn_stripe -grid core -layer M6 -width 0.160 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.288 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 8.0   -spacing 2.8   -pitch 21.6 -offset 0.8

@@ -5,10 +5,12 @@
 # SRAMs and clock gates
 # Each joins the register leaf whose buffer lies nearest its clock pin, so it
 # is clocked like the registers around it. A leaf of the slices' macro tree
-# would clock it too early. A clock gate takes the leaf buffer's input instead
-# of its output, so that the gate stands in for the leaf buffer and its
-# registers are clocked with the others. Every gate gets the x4 cell, because
-# no tree is built below it.
+# would clock it too early. Every gate gets the x4 cell, because no tree is
+# built below it. A gate on the leaf buffer's input net stood in for the leaf
+# buffer, but the 856 gates of the bands then hung on 90 nets of the level
+# above, a median 67 um from their drivers, and came 200 ps late at FF (run
+# 24u). A gate now takes the leaf's output, one gate delay after the leaf's
+# registers.
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -124,11 +126,9 @@ foreach entry $::hung_clock_pins {
   }
   set inst [$pin getInst]
   if { [string match ICG* [[$inst getMaster] getName]] } {
-    set net [[$best findITerm A] getNet]
     $inst swapMaster $stronger
-  } else {
-    set net [[$best findITerm Y] getNet]
   }
+  set net [[$best findITerm Y] getNet]
   $pin connect $net
   utl::info FLW 934 "[$inst getName] clocked from [$net getName],\
     [format %.1f [ord::dbu_to_microns $best_distance]] um away."
