@@ -385,3 +385,21 @@ report-clock-arrivals:
 	  ARRIVAL_DB=$(ARRIVAL_DB) RUN_LOG_NAME_STEM=clock_arrivals FLOW_THREADS_sf_core=2 \
 	  > $(BUILD)/sf_core/logs/clock_arrivals.log 2>&1
 	sed -n '/^Registers /,/^dispatch /p' $(BUILD)/sf_core/logs/clock_arrivals.log
+
+# ============================================================================
+# Corridor demand of the top
+# ============================================================================
+
+# Any database of the top from placement on, by an absolute path or by a name
+# in its results folder
+CORRIDOR_DB ?= $(call results,sf_core)/3_place.odb
+
+.PHONY: report-corridors
+report-corridors: FLOW_THREADS_sf_core = 2
+report-corridors:
+	@mkdir -p $(BUILD)/sf_core/logs $(BUILD)/sf_core/reports
+	rm -f $(BUILD)/sf_core/reports/corridors.rpt
+	$(call orfs,sf_core) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_corridors.tcl \
+	  CORRIDOR_DB=$(CORRIDOR_DB) CORRIDOR_REPORT=$(BUILD)/sf_core/reports/corridors.rpt \
+	  RUN_LOG_NAME_STEM=report_corridors > $(BUILD)/sf_core/logs/report_corridors.log 2>&1
+	sed -n '/^Summary/,$$p' $(BUILD)/sf_core/reports/corridors.rpt
