@@ -168,13 +168,24 @@ $(BUILD)/%/route.done: $(BUILD)/%/keys/detail $(BUILD)/%/grt.done
 	touch $@
 
 # The last violations are repaired on the routed database with extracted
-# parasitics. Each run starts again from the database of detailed routing.
+# parasitics, in two rounds (flow/scripts/eco.tcl). Each run starts again
+# from the database of detailed routing. A round that stops on a pin without
+# access points has listed the pin and is run again, each time with one more
+# pin listed.
 $(BUILD)/%/eco.done: $(BUILD)/%/keys/eco $(BUILD)/%/route.done
 	cp $(BUILD)/$*/route.odb $(call results,$*)/5_route.odb
-	$(call orfs,$*,$(call tree_views,$*)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_extract.tcl \
-	  RUN_LOG_NAME_STEM=5_4_eco_extract > $(BUILD)/$*/logs/eco_extract.log 2>&1
-	$(call orfs,$*,$(call tree_views,$*)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl \
-	  RUN_LOG_NAME_STEM=5_4_eco > $(BUILD)/$*/logs/eco.log 2>&1
+	rm -f $(call results,$*)/5_4_eco_blocked_pins_*.txt
+	for round in 1 2; do \
+	  $(call orfs,$*,$(call tree_views,$*)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_extract.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_extract_$$round > $(BUILD)/$*/logs/eco_extract_$$round.log 2>&1 || exit 1; \
+	  for attempt in 1 2 3 4; do \
+	    $(call orfs,$*,$(call tree_views,$*)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl \
+	      SF_ECO_ROUND=$$round RUN_LOG_NAME_STEM=5_4_eco_$$round > $(BUILD)/$*/logs/eco_$$round.log 2>&1 && break; \
+	    blocked=$(call results,$*)/5_4_eco_blocked_pins_$$round.txt; \
+	    if [ $$attempt = 4 ] || [ ! -s $$blocked ] || [ $$(wc -l < $$blocked) -lt $$attempt ]; then exit 1; fi; \
+	    cp $(BUILD)/$*/logs/eco_$$round.log $(BUILD)/$*/logs/eco_$${round}_stopped_$$attempt.log; \
+	  done; \
+	done
 	cp $(call results,$*)/5_route.odb $(BUILD)/$*/eco.odb
 	touch $@
 

@@ -167,7 +167,28 @@ foreach net_name [dict keys $touched] {
   }
   incr rerouted
 }
-utl::info FLW 960 "ECO changed $changed cells, routing $rerouted nets again."
+utl::info FLW 960 "ECO changed $changed cells, $rerouted nets with them."
+
+# Every other wire in the first round
+# With only the changed nets unrouted, the first round's router stopped in
+# its third iteration with DRT-1231, a scan input without an access point, on
+# a net that the ECO had not touched (run 26). That round therefore removes
+# the remaining signal wires too and routes them again from the guides. The
+# clock nets keep their wires, because routed again among the signals a
+# leaf's input wire took 131 ps and two scan-out registers came 71 ps after
+# the mean (run 26). The new wires move slack by some 30 ps, so a second
+# round repairs what they left and routes only the nets that it changes.
+if { $::env(SF_ECO_ROUND) == 1 } {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] == "NULL" || [$net getSigType] == "CLOCK" } {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+  utl::info FLW 965 "$unrouted more nets routed again."
+}
 
 global_route -end_incremental -allow_congestion
 set route_args {}
@@ -177,15 +198,78 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
+
+# A pin without access points
+# The router can stop with DRT-1231 on a pin whose access points are taken by
+# wires that the ECO kept (run 26, a scan input and a scan enable of flops
+# that the ECO had not touched). Started again in the same session it kept
+# the markers of the stopped run and repeated them for 64 iterations. The
+# pin is therefore written to a list and the stage stops, and make runs the
+# round again, which repeats the same repair and also removes the signal
+# wires of every net with a pin within 2 um of each listed pin. The router
+# names the pin as the database does, with its brackets escaped.
+proc unroute_around { block pin_name } {
+  set iterm [$block findITerm $pin_name]
+  if { $iterm == "NULL" } {
+    utl::error FLW 967 "Listed pin $pin_name is not in the design."
+  }
+  set box [[$iterm getInst] getBBox]
+  set margin [ord::microns_to_dbu 2.0]
+  set x_low  [expr { [$box xMin] - $margin }]
+  set y_low  [expr { [$box yMin] - $margin }]
+  set x_high [expr { [$box xMax] + $margin }]
+  set y_high [expr { [$box yMax] + $margin }]
+  set count 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] == "NULL" || [$net getSigType] == "CLOCK" } {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      lassign [$pin getAvgXY] found x y
+      if { $found && $x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high } {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
+
+set blocked_pins $::env(RESULTS_DIR)/5_4_eco_blocked_pins_$::env(SF_ECO_ROUND).txt
+if { [file exists $blocked_pins] } {
+  set file [open $blocked_pins]
+  foreach pin_name [split [string trim [read $file]] "\n"] {
+    utl::info FLW 966 "[unroute_around $block $pin_name] nets around $pin_name routed again."
+  }
+  close $file
+}
+
+utl::teeStringBegin
+set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+                      -verbose 1 {*}$route_args } message]
+set messages [utl::teeStringEnd]
+if { $failed } {
+  if { [regexp {Pin (\S+) does not have access point} $messages -> pin_name] } {
+    set file [open $blocked_pins a]
+    puts $file $pin_name
+    close $file
+  }
+  error $message
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
 # Timing after the ECO, on parasitics extracted after the database is written
+# The extraction is written and read back as sign-off reads it. Kept in the
+# session it read 26.6 ps of setup slack where the same layout read -25.1 ps
+# from the written file (run 26).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -115,6 +115,7 @@ export TNS_END_PERCENT        = 100
 # gated with scan_en, and the fences lifted before repair
 export POST_GLOBAL_PLACE_TCL  = $(LEVEL_DIR)/post_global_place.tcl
 export SF_SCAN_CHAINS         = 0 1 2 3 4
+export SF_FEEDTHROUGH_BUFFER  = BUFx2_ASAP7_75t_R
 
 # ============================================================================
 # Clock tree
