@@ -356,13 +356,13 @@ pins spread along its length, so the top is given 2.5 % and a slice 0.5 %
 (specification, section 13). The shares are listed below with the last
 measured drops.
 
-============  ========  ==========  ==============  ================================
-Level         Share     Of 0.63 V   Two-row         Run 19, stacked
-============  ========  ==========  ==============  ================================
-``sf_core``   2.5 %     15.75 mV    not measured    1.84 % on VSS, 1.66 % on VDD
-``sf_slice``  0.5 %     3.15 mV     not measured    0.83 % on VSS, 0.66 % on VDD
-Sum           3 %       18.9 mV     not measured    2.97 % on VSS, 2.57 % on VDD
-============  ========  ==========  ==============  ================================
+============  ========  ==========  ================  ================================
+Level         Share     Of 0.63 V   Two-row (run 26)  Run 19, stacked
+============  ========  ==========  ================  ================================
+``sf_core``   2.5 %     15.75 mV    not measured      1.84 % on VSS, 1.66 % on VDD
+``sf_slice``  0.5 %     3.15 mV     0.462 % on VSS    0.83 % on VSS, 0.66 % on VDD
+Sum           3 %       18.9 mV     not measured      2.97 % on VSS, 2.57 % on VDD
+============  ========  ==========  ================  ================================
 
 The shares are the ``ir_drop_pct`` limits of ``signoff/sf_core.limits.toml``
 and ``signoff/sf_slice.limits.toml``, and ``scripts/ir_sum.py`` adds the two
@@ -419,8 +419,8 @@ routed.
 ==================
 
 Nothing is signed off at either level. The function checks pass on the
-RTL, and the layout has reached global routing at both levels. The state of
-each check is listed below. Each miss stands in ``signoff/pending`` with
+RTL, the slice has been routed and judged by ``signoff``, and the top has
+reached global routing. The state of each check is listed below. Each miss stands in ``signoff/pending`` with
 its figure and cause.
 
 ============================  ======================================================================
@@ -428,20 +428,22 @@ Check                         State
 ============================  ======================================================================
 function                      lock, design, bench, mutants and coverage pass at both levels on the
                               RTL of the two-row floorplan (``signoff run --only``)
-global route                  slice none after the tree (run 24j), top 1,280 before the tree in a
-                              scratch route with the slice of run 24a (run 24t)
-setup and hold                slice -21.9 ps at SS and -2.0 ps at FF, extracted (run 24j), top
-                              -180.0 ps and hold +0.4 ps with ideal clocks, not extracted (run 24t)
-routing, drc, lvs             slice clean (run 24j); top not routed. The top's lvs was killed at
+global route                  slice none after the tree (run 26), top 1,222 after its tree and
+                              hold repair (run 26)
+setup and hold                slice -13.0 ps at SS and -5.0 ps at FF, extracted (run 26c), top
+                              -1,024.6 ps and -289.4 ps at global route, not extracted (run 26)
+routing, drc, lvs             slice clean (run 26c); top not routed. The top's lvs was killed at
                               49 GB on the stacked top (run 17), and the pin trace stands in for it
-clocks, electrical, ir        slice clock slew 74 ps against 60 ps, 116 pins over the slew limit,
-                              IR drop 1.04 % against 0.5 % (run 24j); top not measured
+clocks, electrical, ir        slice port register skew 51.3 ps against 50 ps at 2 of 2,032
+                              registers; clock slew, pin slew, capacitance and IR drop (0.462 %)
+                              pass (run 26c); top not measured
 flat timing, clock levels     not run on this floorplan, and no IR sum either
 scan shift, four-state, loop  not run on the final netlists of this floorplan. The loop is 14
                               cycles on the RTL (``test=workload``)
 lanes, bus plan, pin trace    lanes pass on the placed top of run 21, whose slice still passed the
-                              egress pieces through the mirror. The bus plan check and the pin
-                              trace have not run on this floorplan
+                              egress pieces through the mirror. The bus plan check passed 11 of
+                              17 items on the slice of run 24j and the unrouted top of run 24u.
+                              The pin trace has not run on this floorplan
 ============================  ======================================================================
 
 11 Rebuilding

@@ -1432,6 +1432,47 @@ horizontal layer. The channel carries 832 such swaps per row, and the 176
 egress pieces of each slice's far outputs leave it toward the row channel
 or the south band.
 
+11.4 Corridor Demand at the Top
+-------------------------------
+
+The top's corridors are at most 10 um wide, and the outline goal of
+96,000 um2 leaves them no more. ``make report-corridors`` counts, at cuts
+every 5.4 um, the signal nets that must cross each cut inside a corridor
+against the tracks left there after the supply straps, their via stacks and
+the global router's reserves (M2 0.25, M3 to M5 0.15). A net that could
+cross in another corridor at no extra length counts in each as open, and
+the bound leaves the open nets out. The table below gives the worst cut of
+each corridor on the top's repaired placement of run 26, before its tree
+and hold buffers.
+
+================  ==========  ======  ========  ========  =====  ===============
+Corridor          Cut         Nets    Of them   Tracks    Bound  Largest kind
+                                      open
+================  ==========  ======  ========  ========  =====  ===============
+South band        x 390.0     326     67        371       70 %   egress pieces
+                                                                 (198)
+Row channel       x 340.2     389     76        386       81 %   egress pieces
+                                                                 (154)
+North band        x 64.8      212     12        302       66 %   repair buffers
+Middle channel,   y 75.8      471     7         515       90 %   egress pieces
+vertical                                                         (338)
+Middle channel,   y 59.6      114     0         252       45 %   lanes (114)
+across
+================  ==========  ======  ========  ========  =====  ===============
+
+The 704 far egress pieces of the four slices need about 80 to 90 % of the
+tracks that the row channel and the middle channel offer where they
+converge, with the corridors' own logic, its pin access on M2 and the hold
+buffers after the tree still to come. The global route after the tree has
+overflowed there in every run since the pieces left the slices (runs 24u,
+25t and 25t2). Routing the pieces through the slices instead overflowed the
+slice's inner end (run 22). With 22 bits a far piece, this outline leaves
+the top too few tracks to route. Either the far pieces must become narrower, for
+example with the control bits (``valid``, ``soc``, ``src``) taken from the
+near slices and the far pieces carrying data alone, which changes the
+egress merge's agreement check, or the corridors must grow beyond the
+outline goal.
+
 12 Clocking
 ===========
 
@@ -1453,10 +1494,13 @@ top on that tree together with the slices, the top's registers came out at
 are therefore cut before the tree is built and joined afterwards to the
 register leaf nearest to each (``flow/sf_core/pre_cts.tcl`` and
 ``post_cts.tcl``), so that the macro tree serves only the four slice clock
-pins. An SRAM takes the leaf buffer's output. A clock gate takes its input
-and stands in for a leaf buffer, with the x4 cell, because no tree is built
-below it. Hung on the leaf outputs with the x1 cell, the gated registers came
-out up to 150 ps after the others. The slice was built before this change,
+pins. An SRAM and a clock gate both take the leaf buffer's output, and a
+gate gets the x4 cell, because no tree is built below it. With the x1 cell
+on the leaf outputs the gated registers came out up to 150 ps after the
+others (run 12). Until run 24 a gate took the leaf buffer's input instead
+and stood in for a leaf buffer, but the 856 gates of the two-row top then
+hung on 90 nets of the level above, a median 67 um from their drivers, and
+came about 200 ps late at FF (run 24u). The slice was built before this change,
 with the SRAM part alone (``flow/scripts/pre_cts.tcl``), which is the same
 for a level without clock gates.
 
@@ -1798,17 +1842,15 @@ overflow. The results of runs 01 to 19 are those of the stacked floorplan.
 
 On the two-row floorplan the slice has been placed and routed. After its
 tree it overflowed 1,365 in run 22j and 1,260 in run 24h with the
-platform's reserves, and none in run 24j with no reserve on M6 and 0.15 on
-M4 and M5 (section 11.2). Run 24j routed in detail without violations, and
-``signoff`` passes its routing, drc and lvs checks; setup (-21.9 ps at SS),
-hold (-2.0 ps at FF), clock slew, the slew limit and the IR drop (1.04 %)
-stay open. The top has been placed, repaired and routed globally with ideal
-clocks, with 247 overflow (run 23i) on the views of a placed slice whose far
-egress pieces still passed through the mirror, and 1,280 (run 24t) with the
-slice of run 24a, whose far egress pieces the top carries from the middle
-channel. With its tree built against the routed slice it overflows 2,088
-(run 24u). The top has not been routed in detail or judged by ``signoff``.
-The scan shift, four-state and loop simulations on the final netlists,
-flat timing, the clock levels, the IR sum, the pin trace and the bus plan
-check have not been run on this floorplan. The open items are
+platform's reserves, and none from run 24j on, with no reserve on M6 and
+0.15 on M4 and M5 (section 11.2). It routes in detail without violations,
+and its ECO stage repairs it on the routed database in two rounds. With the
+M5 grid of run 25 its static drop is 0.462 %. ``signoff`` passes the slice in every class but its timing
+(-13.0 ps setup, -5.0 ps hold) and port register skew (51.3 ps against
+50 ps) (run 26c). The top overflows
+1,222 at global route after its tree and hold repair (run 26), for the
+reasons of section 11.4, and has not been routed in detail or judged by
+``signoff``. The scan shift, four-state and loop simulations on the final
+netlists, flat timing, the clock levels, the IR sum, the pin trace and the
+bus plan check on a routed top have not been run. The open items are
 listed in ``signoff/pending``.

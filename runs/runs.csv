@@ -107,3 +107,10 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 25,sf_slice,ECO extraction before repair with the flow's SDC read again (ECO stopped; machine replaced),-0.075,-3.615,-0.011,,,,25_grid_and_tree.rst
 25t,sf_core,global route after the tree (views of 24j; 30 congestion passes; reserves 0.15 on M3 to M5; M6 straps 0.16 um),-1.424,,-0.508,1193,,,25_grid_and_tree.rst
 25t2,sf_core,global route after the tree (25t placement; clock gates on leaf outputs; hold repair after the tree),-0.972,,-0.363,1120,,,25_grid_and_tree.rst
+26,sf_slice,global route (run 25 built again on a new machine; 10 threads),-0.013,-0.226,-0.006,0,,,26_slice_signoff.rst
+26,sf_slice,detailed route (10 threads; 28 minutes),,,,,0,,26_slice_signoff.rst
+26a,sf_slice,signoff after an ECO that rerouted every wire (clock nets included),-0.025,,-0.026,,0,,26_slice_signoff.rst
+26,sf_core,global route after the tree and hold repair (views of 26a; 30 congestion passes; 6 threads),-1.025,-207.788,-0.289,1222,,,26_slice_signoff.rst
+26c,sf_slice,ECO round 1 (signal nets rerouted; clock wires kept; 12 threads; own SPEF read),-0.017,-0.088,-0.010,,0,,26_slice_signoff.rst
+26c,sf_slice,ECO round 2 (737 changed nets and 159 around a blocked pin rerouted; own SPEF read),-0.013,-0.104,-0.005,,0,,26_slice_signoff.rst
+26c,sf_slice,signoff (slack and clocks open),-0.013,,-0.005,,0,,26_slice_signoff.rst

@@ -9,39 +9,42 @@ partitions (`sf_slice`, 16 bits each) switch every cell through four stages of
 holds the pin registers, the per-input queue control, the acknowledge compare,
 the egress merge, the two 256x64 schedule tables and an AHB-Lite slave.
 
-![routed slice of the two-row floorplan, run 24j: eight SRAMs under the north edge, the inner end to the east](runs/24_slice_routed.png)
+![routed slice of the two-row floorplan, run 26: eight SRAMs under the north edge, the inner end to the east](runs/26_slice_routed.png)
 
 The design is described in `doc/specification.rst`, its ports and registers
 in `doc/interface.rst`, the buses across the slices in `doc/bus_plan.rst`,
 the review findings in `doc/design_review.rst`, and the integration notes in `doc/integration.rst`.
 
 **The design is not signed off, and its top has not been routed.** The
-stacked floorplan of four 642 um slices was routed and judged up to run 19
-and could not be closed: its slices overflowed their global route by 40,000
-to 61,000. The floorplan is now two rows of two slices, the east one of
-each row mirrored (MY), with lanes between mirrored slices through their
-inner edges. The RTL was changed for it (mirror relabeling, near and far
-pins, lanes), and the testbench, the unit benches, coverage and mutants
-pass on it. The new slice of 320.976 x 57.6 um routes globally without
-overflow and in detail without violations, and the scripted ECO stage
-repairs its timing on the routed database (run 24j). `signoff` passes its
-routing, drc, lvs, function, equivalence and constraint checks, and leaves
-four classes open: setup -21.9 ps and hold -2.0 ps, clock slew 74 ps
-against 60 ps at 15 pins, 116 pins over the slew limit, and an IR drop of
-1.04 % against the slice's 0.5 % share. The slice's far outputs' egress
-pieces leave at the middle channel and run through the top, as the
-floorplan rule of review R18 allows. The top, built with the routed
-slice's views, overflows 2,088 at global route after its tree (run 24u),
-most of it where those egress pieces turn from the middle channel into the
-south band; it has not been routed in detail or judged by `signoff`. Every open item is
-listed in `signoff/pending`. The figures of run 19 below belong to the
-stacked floorplan and are kept for comparison only.
+floorplan is two rows of two slices, the east one of each row mirrored
+(MY), with lanes between mirrored slices through their inner edges. The
+slice of 320.976 x 57.6 um routes globally without overflow and in detail
+without violations, and its scripted ECO stage repairs it on the routed
+database in two rounds. `signoff` passes it in every class but two
+(run 26c): setup misses by 13.0 ps at 27 endpoints and hold by 5.0 ps at
+FF, and two port registers stand 50.2 and 51.3 ps from the mean against
+50 ps. Its static IR drop of 0.462 % is within the slice's 0.5 % share. The top, built with the routed
+slice's views, overflows 1,222 at global route after its tree and hold
+repair (run 26). Half of that lies in six M7 column buses over the south
+row, where the global router counts 4 of the 8.4 tracks of a routing cell,
+and a third in routing cells on the slices' inner edges that have no
+capacity. The rest lies in the corridors, whose tracks the far egress
+pieces nearly fill: the middle channel is 98.6 % taken at the row channel
+by nets that can cross nowhere else (`make report-corridors`,
+specification section 11.4). With 22 bits a far egress piece, this
+outline of at most 96,000 um2 and channels of at most 10 um leave the top
+too few tracks. Narrower far pieces (an RTL change of the egress merge's
+agreement check) or a larger outline are needed, and neither has been
+made. Every open item is listed in `signoff/pending`. The figures of run
+19 below belong to the stacked floorplan, which was given up, and are kept
+for comparison only.
 
 **RTL freeze.** The freeze of commit 5c5c041 ended with the RTL of the
 two-row floorplan (commit 1df6eb4), whose reasons are runs 18 and 19 and the
 review of the new plan. Run 22 changed the slice pins once more: the egress
 pieces of the far outputs no longer pass through the mirror. The freeze
-stands again once the slice routes globally without overflow.
+stood again once the slice routed globally without overflow (run 24j), and
+the RTL has not changed since.
 
 ## Targets and results
 
@@ -57,13 +60,14 @@ every timing figure is an estimate.
 | Slice die area | at most 18,500 um2 | 320.976 x 57.6 um = 18,488 um2 (run 20) | 642.384 x 26.208 um |
 | Top die area | at most 96,000 um2 | 692.55 x 138.51 um = 95,925 um2 (run 21) | 681.696 x 136.08 um |
 | Slice SRAM cuts | at most 60 % of the tracks | worst 50.3 % at SRAM 2 (run 24h) | not measured |
-| Slice global route | no overflow | none after the tree, with no reserve on M6 and 0.15 on M4 and M5 (run 24j) | 44,992 |
-| Top global route | no overflow | 2,088 after the tree with the routed slice's views, 654 of 1,617 overflowing routing cells where the middle channel meets the south band (run 24u); 1,280 before the tree (run 24t) | 18,003 |
-| Fabric clock, slice | 1.0 GHz at SS, hold at FF | -21.9 ps setup at SS, -2.0 ps hold at FF, extracted, after the ECO stage (run 24j, `signoff`) | -214.0 ps setup, -13.3 ps hold at FF, extracted |
-| Fabric clock, top | 1.0 GHz at SS, hold at FF | -348.7 ps setup, -357.0 ps hold after the tree at global route, no hold repair after the tree, not extracted (run 24u); the slices' `scan_in` pins are gated in func | -127.5 ps setup, -267.1 ps hold, extracted |
+| Slice global route | no overflow | none after the tree, with no reserve on M6 and 0.15 on M4 and M5 (runs 24j, 25 and 26) | 44,992 |
+| Top global route | no overflow | 1,222 after the tree and hold repair, 600 of it in six M7 columns over the south row and 411 in slice edge cells with no capacity (run 26); 1,120 with the placement of run 25t (run 25t2) | 18,003 |
+| Fabric clock, slice | 1.0 GHz at SS, hold at FF | -13.0 ps setup at SS (27 endpoints), -5.0 ps hold at FF (23), extracted, after the two-round ECO stage (run 26c, `signoff`) | -214.0 ps setup, -13.3 ps hold at FF, extracted |
+| Fabric clock, top | 1.0 GHz at SS, hold at FF | -1,024.6 ps setup and -289.4 ps hold at global route after the tree and 6,025 hold buffers, not extracted, with detours around the overflow (run 26) | -127.5 ps setup, -267.1 ps hold, extracted |
 | Flat timing over both levels | met at SS and FF, func and shift | not run | -246.1 ps setup, -333.7 ps hold at SS in func |
-| Slice and top routing, DRC, LVS | clean | slice clean in `signoff` (run 24j); top not routed | dirty (pending rows of run 19) |
-| Static IR drop | 3 % per rail (2.5 % top, 0.5 % slice) | slice 1.01 % on VDD, 1.04 % on VSS (run 24j); top not run | slice 0.83 %, top 1.84 %, sum 2.97 % |
+| Slice and top routing, DRC, LVS | clean | slice clean in `signoff` (run 26c); top not routed | dirty (pending rows of run 19) |
+| Static IR drop | 3 % per rail (2.5 % top, 0.5 % slice) | slice 0.461 % on VDD, 0.462 % on VSS (run 26c); top not run | slice 0.83 %, top 1.84 %, sum 2.97 % |
+| Clock slew, port register skew, pin slew and capacitance | 60 ps at TT, 50 ps, Liberty limits | slice: clock slew 54.0 ps, port registers within 50.2 ps at TT and 51.3 ps at FF (2 of 2,032 over), no pin over its slew or capacitance limit (run 26c); top not measured | slice clock slew 74 ps; top 253.6 ps |
 | Loop from dispatch to next decision | at most 16 cycles | 14 cycles on RTL | 14 on the final netlists |
 | Offered load at 40 % | at least 39.5 % | 40.00 % (bench, test=workload) | same RTL function |
 | Accepted over offered | at least 0.99 | 1.003 (40.13 / 40.00) | 1.003 |
@@ -80,16 +84,15 @@ every timing figure is an estimate.
 
 Function figures (bench, coverage, mutants) come from `signoff run` with the
 checks lock, design, bench, mutants and coverage on the RTL of this commit,
-in which the far egress pieces leave the slice at the middle channel; they
-are the same as on commit 1df6eb4. The slice's layout figures of the
-current column come from run 24j, built from synthesis with the flow of the
-commit that adds its sign-off figures to `runs/signoff.csv` (placement and
-global route on 8 threads, detailed route and the later stages on 12), and
-judged by `signoff run signoff/sf_slice.toml --record`. The top's come from
-run 24u, built with the same flow on 6 threads against the views of the
-routed slice, and from run 24t, a scratch global route of its placement
-with the slice of run 24a. Those of the last column come from run
-19, built with the flow of commit 71af271.
+which is that of commit 1df6eb4 with the far egress pieces leaving the
+slice at the middle channel. The slice's layout figures of the current
+column come from run 26, built from synthesis on a new machine with the
+flow of commit 2b097dd (placement, tree and routing on 10 threads, the
+ECO stage and the later ones on 12) and judged by `signoff run
+signoff/sf_slice.toml --record`. The top's come from run 26 as well,
+placed on 4 threads and built from its tree on 6 against the views of the
+slice after its first ECO of run 26 (26a), and from run 25t2. Those of the
+last column come from run 19, built with the flow of commit 71af271.
 
 ## Closed and open
 
@@ -127,48 +130,53 @@ Closed:
   the other horizontal layers, so it passed with margin while the global
   route with the platform's reserves overflowed along the same cuts (run 24).
 - The slice routed: no global overflow with no reserve on M6, its top layer,
-  and 0.15 on M4 and M5; detailed routing without violations in seven
-  iterations; the ECO stage on the routed database (171 hold buffers, 50
-  cells resized, 0 violations after routing again); `signoff` passes its
-  routing, drc and lvs checks (run 24j).
+  and 0.15 on M4 and M5; detailed routing without violations; the two-round
+  ECO stage on the routed database, which repairs slew, capacitance, clock
+  leaves, setup and hold and routes the changed nets again; `signoff`
+  passes its routing, drc, lvs, electrical and ir checks (run 26c).
+- The slice's static IR drop within its 0.5 % share: 0.462 % with M5
+  straps at 2.7 um and 0.216 um straps over each SRAM (runs 25 and 26c).
+- The top's corridor demand measured against its tracks
+  (`make report-corridors`, specification section 11.4).
 - The static `mirror` pin of the slice has two cycles, held by the mirror
   bench, which fails on any change of the pin after reset. The slices'
   `scan_in` ports are gated with `scan_en` at the top, so no func path
   starts there.
 
 Open (each miss is listed in `signoff/pending` with its figure and cause):
-- Slice timing and electrical classes in `signoff` (run 24j): setup
-  -21.9 ps at SS from `slot_start`, hold -2.0 ps at FF at 7 endpoints,
-  clock slew 74 ps against 60 ps at 15 pins, 116 pins over the slew limit
-  and 234 ports without a buffer between port and logic. The ECO stage runs
-  no repair of slew or capacitance yet, and its own extraction read +0.2 ps
-  of setup where `signoff` reads -21.9 ps.
-- Slice IR drop 1.04 % against its 0.5 % share, at SRAM 5 (run 24j). The
-  SRAMs' M5 strap pairs have stood 5.4 um apart since run 24a; with 2.7 um
-  the stacked slice dropped 0.83 % (run 19). Not yet tried again.
-- Top global route: 2,088 overflow after the tree built against the routed
-  slice (run 24u), 1,280 before the tree (run 24t), against 247 with the
-  slice before the far egress pieces left at the middle channel (run 23i).
-  Most overflowing routing cells lie where those pieces turn from the middle
-  channel into the south band. After the tree setup misses by 348.7 ps and
-  hold by 357.0 ps, with no hold repair after the tree (run 24u); the paths
-  have not been analysed. After repair
-  the north band and the row channel were 60.7 and 58.4 % full in run 23h,
-  against 55 %:
-  hold buffers on the ingress inputs, repeaters of the per-port status to the
-  AHB slave and queue-control nets across a slice row fill them, which only
-  RTL or constraint changes remove. M6 and M7 are
-  not derated in the top's global route, so detailed routing may find M6
-  fuller than the global route shows. The drop of the narrower M7 straps
-  has not been measured.
+- Slice timing and port register skew in `signoff` (run 26c): setup
+  -13.0 ps at SS at 27 endpoints from `g_capture[3].index_q[1]`, hold
+  -5.0 ps at FF at 23 endpoints from `far_wr_buf[28]`, and 2 of 2,032
+  port registers 50.2 and 51.3 ps from the mean against 50 ps. The ECO
+  stage's second round repairs to +5 ps of setup and 15 ps of hold, and
+  routing its nets again takes that margin back; a round that keeps more
+  margin, or a third round, has not been tried.
+- Top global route: 1,222 overflow after the tree and hold repair (run 26),
+  1,120 to 2,088 in runs 24u to 25t2, against 247 while the far egress
+  pieces still passed through the mirror (run 23i), whose slice then
+  overflowed at its inner end (run 22). Six M7 column buses over the south
+  row take 600 of it, because the global router counts 4 of the 8.4 M7
+  tracks of a routing cell over a slice, and routing cells on the slices'
+  inner edges, which have no capacity on the layers that a slice blocks,
+  take 411. Whether the detailed router can route those has not been tried,
+  because the corridors are short as well: the corridor report puts the
+  middle channel's vertical tracks at the row channel at 98.6 % and the row
+  channel at 89.6 % of the tracks left after straps and reserves, with nets
+  that can cross nowhere else (run 26). The far egress pieces of 22 bits
+  are most of that demand. A fix needs narrower far pieces, which changes
+  the egress merge's agreement check in the RTL, or a larger outline than
+  the goal, and has not been made.
+- Top timing at global route: -1,024.6 ps setup from detours around the
+  overflow and -289.4 ps hold after 6,025 hold buffers (run 26). The top's
+  registers arrive at 719 to 889 ps at SS, over the 750 ps budget of the
+  specification for the latest ones.
 - Detailed routing, extraction and `signoff` of the top on this floorplan;
   flat timing, clock levels, the IR sum, the scan shift, four-state and loop
-  simulations on the final netlists, the pin trace and the bus plan check
-  (whose script still describes the stacked floorplan) have not been run on
-  it.
-- The top's floorplan key is read when make starts, before the early slice
-  views are written again, so a make that rewrites them leaves the next make
-  to redo the top from its floorplan (run 24u).
+  simulations on the final netlists, the pin trace and the bus plan check on
+  a routed top have not been run. The bus plan check passed 11 of its 17
+  items on the slice of run 24j and the top of run 24u: the slice lanes have
+  M2 pieces where the plan gives M4 and M6, and the top's layer items need
+  detailed wires.
 - The top's lvs could not run on this machine on the stacked floorplan (it
   was killed at 49 GB, run 17). It stays a `tool:` row until it has been
   tried on a clean layout of this floorplan.
@@ -194,6 +202,8 @@ OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and, for
 | `make check-floorplan`, `make check-floorplan-core` | the floorplan check on the globally placed slice or top; the `-fails` forms show it rejecting its bad inputs |
 | `make check-lanes` | the lane check of the placed top (review R17); `make check-lanes-fails` shows it rejecting its bad input |
 | `make power-sources` | writes the M9 feed points of the top (`signoff/sf_core_sources.toml`) |
+| `make report-corridors` | routing demand against the tracks of the top's corridors at 5.4 um cuts, by kind of net (`CORRIDOR_DB` selects the database) |
+| `make check-bus-plan` | the bus plan check of the routed slice and top; `make check-bus-plan-fails` shows it rejecting its planted faults |
 | `make report-clock-arrivals` | clock arrival at the top's registers after its tree, ungated, gated and dispatch registers apart (`ARRIVAL_DB` selects the database) |
 
 `.ci/run` installs what CI needs and calls `make ci`. Build outputs go to
