@@ -42,6 +42,7 @@ endef
 .PRECIOUS: $(BUILD)/%/synth.done $(BUILD)/%/floorplan.done
 .PRECIOUS: $(BUILD)/%/global_place.done $(BUILD)/%/place.done
 .PRECIOUS: $(BUILD)/%/cts.done $(BUILD)/%/grt.done $(BUILD)/%/route.done $(BUILD)/%/eco.done
+.PRECIOUS: $(BUILD)/%/swap.done
 .PRECIOUS: $(BUILD)/%/final.done
 
 # The top reads the slice as a block, from an abstract and one Liberty model
@@ -87,7 +88,9 @@ $(foreach level,sf_slice sf_core,\
     $(call config_section,$(level),Detailed routing)) \
   $(call write_key,$(level),eco,sha1sum $(BUILD)/$(level)/keys/detail flow/scripts/eco_extract.tcl \
     flow/scripts/eco.tcl; $(call config_section,$(level),ECO)) \
-  $(call write_key,$(level),final,sha1sum $(BUILD)/$(level)/keys/eco; \
+  $(call write_key,$(level),swap,sha1sum $(BUILD)/$(level)/keys/eco flow/scripts/eco_extract.tcl \
+    flow/scripts/eco_swap.tcl; $(call config_section,$(level),Swaps)) \
+  $(call write_key,$(level),final,sha1sum $(BUILD)/$(level)/keys/swap; \
     sha1sum /dev/null $(wildcard flow/$(level)/final*.tcl) $(wildcard $(routed_view_keys_$(level))); \
     $(call config_section,$(level),Finishing)) \
   $(call write_key,$(level),views,sha1sum $(BUILD)/$(level)/keys/place flow/scripts/write_views.tcl))
@@ -189,11 +192,23 @@ $(BUILD)/%/eco.done: $(BUILD)/%/keys/eco $(BUILD)/%/route.done
 	cp $(call results,$*)/5_route.odb $(BUILD)/$*/eco.odb
 	touch $@
 
+# Flavor swaps on the repaired database, which need no new wire
+# (flow/scripts/eco_swap.tcl)
+$(BUILD)/%/swap.done: $(BUILD)/%/keys/swap $(BUILD)/%/eco.done
+	cp $(BUILD)/$*/eco.odb $(call results,$*)/5_route.odb
+	$(call orfs,$*,$(call tree_views,$*)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=5_5_swap_extract > $(BUILD)/$*/logs/swap_extract.log 2>&1
+	$(call orfs,$*,$(call tree_views,$*)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_swap.tcl \
+	  RUN_LOG_NAME_STEM=5_5_swap > $(BUILD)/$*/logs/swap.log 2>&1
+	cp $(call results,$*)/5_route.odb $(BUILD)/$*/swap.odb
+	touch $@
+
 # ============================================================================
 # Finishing
 # ============================================================================
 
-$(BUILD)/%/final.done: $(BUILD)/%/keys/final $(BUILD)/%/eco.done
+$(BUILD)/%/final.done: $(BUILD)/%/keys/final $(BUILD)/%/swap.done
+	cp $(BUILD)/$*/swap.odb $(call results,$*)/5_route.odb
 	$(call orfs,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report \
 	  > $(BUILD)/$*/logs/final.log 2>&1
 	$(call orfs,$*) do-gds > $(BUILD)/$*/logs/gds.log 2>&1
@@ -251,20 +266,22 @@ place-slice: $(BUILD)/sf_slice/global_place.done
 	  CHECK_DB=3_3_place_gp.odb CHECK_SDC=$(ROOT)/constraints/sf_slice_func.sdc \
 	  RUN_LOG_NAME_STEM=check_place
 
-.PHONY: cts-slice cts-views-slice grt-slice route-slice eco-slice final-slice views-slice
+.PHONY: cts-slice cts-views-slice grt-slice route-slice eco-slice swap-slice final-slice views-slice
 cts-slice: $(BUILD)/sf_slice/cts.done
 cts-views-slice: $(BUILD)/sf_slice/cts_views.done
 grt-slice: $(BUILD)/sf_slice/grt.done
 route-slice: $(BUILD)/sf_slice/route.done
 eco-slice: $(BUILD)/sf_slice/eco.done
+swap-slice: $(BUILD)/sf_slice/swap.done
 final-slice: $(BUILD)/sf_slice/final.done
 views-slice: $(BUILD)/sf_slice/views.done
 
-.PHONY: cts-core grt-core route-core eco-core final-core
+.PHONY: cts-core grt-core route-core eco-core swap-core final-core
 cts-core: $(BUILD)/sf_core/cts.done
 grt-core: $(BUILD)/sf_core/grt.done
 route-core: $(BUILD)/sf_core/route.done
 eco-core: $(BUILD)/sf_core/eco.done
+swap-core: $(BUILD)/sf_core/swap.done
 final-core: $(BUILD)/sf_core/final.done
 
 .PHONY: synth-core floorplan-core place-core repair-core

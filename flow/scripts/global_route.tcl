@@ -35,6 +35,99 @@ if { [env_var_exists_and_non_empty SF_GRT_LAYER_ADJUST] } {
   }
 }
 
+# Layer over the blocks
+# The global router halves a layer's capacity wherever the layer below it is
+# obstructed, for the fat vias that it expects there. Over a slice nothing can
+# drop below M7, yet M7 kept 4 of its 8.9 tracks a routing cell, and the
+# column buses over the south row overflowed by one in six whole columns,
+# 600 of the top's 1,222 overflow; most of the rest were jogs on M3, M5 and
+# M6 inside the slices around those columns (run 26). The layer is doubled
+# everywhere and then halved again outside the blocks, in the routing cells
+# that the router's own reduction leaves alone. The size of a routing cell is
+# checked once the router has laid its grid.
+proc block_free_regions { layer_name tile } {
+  set block [ord::get_db_block]
+  set below [expr { [[[ord::get_db_tech] findLayer $layer_name] getRoutingLevel] - 1 }]
+  set die [$block getDieArea]
+  set columns [expr { [$die dx] / $tile }]
+  set rows [expr { [$die dy] / $tile }]
+  set spans {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isBlock] } {
+      continue
+    }
+    set obstructs 0
+    foreach shape [$master getObstructions] {
+      set layer [$shape getTechLayer]
+      if { $layer != "NULL" && [$layer getRoutingLevel] == $below } {
+        set obstructs 1
+      }
+    }
+    if { !$obstructs } {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend spans [list [expr { [$box xMin] / $tile }] [expr { [$box xMax] / $tile }] \
+                        [expr { [$box yMin] / $tile }] [expr { [$box yMax] / $tile }]]
+  }
+  set regions {}
+  set open {}
+  for { set row 0 } { $row <= $rows } { incr row } {
+    set runs {}
+    if { $row < $rows - 1 } {
+      set covered {}
+      foreach span $spans {
+        lassign $span x_low x_high y_low y_high
+        if { $row >= $y_low && $row < $y_high } {
+          lappend covered [list $x_low $x_high]
+        }
+      }
+      set column 0
+      foreach interval [lsort -integer -index 0 $covered] {
+        lassign $interval x_low x_high
+        if { $x_low > $column } {
+          lappend runs [list $column [expr { $x_low - 1 }]]
+        }
+        set column [expr { max($column, $x_high) }]
+      }
+      if { $column < $columns } {
+        lappend runs [list $column [expr { $columns - 1 }]]
+      }
+    }
+    if { $open != {} && [lindex $open 0] != $runs } {
+      lassign $open previous first_row
+      foreach run $previous {
+        lappend regions [list {*}$run $first_row [expr { $row - 1 }]]
+      }
+      set open {}
+    }
+    if { $open == {} && $runs != {} } {
+      set open [list $runs $row]
+    }
+  }
+  return $regions
+}
+
+if { [env_var_exists_and_non_empty SF_GRT_BLOCK_LAYER] } {
+  set block_layer $::env(SF_GRT_BLOCK_LAYER)
+  set tile [ord::microns_to_dbu $::env(SF_GRT_TILE)]
+  set_global_routing_layer_adjustment $block_layer -1.0
+  set regions [block_free_regions $block_layer $tile]
+  foreach region $regions {
+    lassign $region x_low x_high y_low y_high
+    set quarter [expr { $tile / 4 }]
+    set_global_routing_region_adjustment [list \
+      [ord::dbu_to_microns [expr { $x_low * $tile + $quarter }]] \
+      [ord::dbu_to_microns [expr { $y_low * $tile + $quarter }]] \
+      [ord::dbu_to_microns [expr { ($x_high + 1) * $tile - $quarter }]] \
+      [ord::dbu_to_microns [expr { ($y_high + 1) * $tile - $quarter }]]] \
+      -layer $block_layer -adjustment 0.5
+  }
+  utl::info FLW 955 "$block_layer doubled over the blocks, halved again in\
+    [llength $regions] regions."
+}
+
 # Non-default rules of the clock tree
 # Where overflow remains, the global router takes the rule off one clock net
 # at a time and routes again; on the top's second tree that had run over 20
@@ -54,6 +147,16 @@ if { [env_var_exists_and_non_empty SF_GRT_NO_NDR] && $::env(SF_GRT_NO_NDR) } {
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
+
+if { [env_var_exists_and_non_empty SF_GRT_BLOCK_LAYER] } {
+  set grid [[ord::get_db_block] getGCellGrid]
+  foreach steps [list [$grid getGridX] [$grid getGridY]] {
+    if { [lindex $steps 1] - [lindex $steps 0] != $tile } {
+      utl::error FLW 956 "Routing cells are [ord::dbu_to_microns [expr { [lindex $steps 1] - [lindex $steps 0] }]] um,\
+        the regions of $block_layer assumed $::env(SF_GRT_TILE) um."
+    }
+  }
+}
 
 # Repair on the routed guides
 # The stock step's incremental routes stop on any overflow, so they are

@@ -159,15 +159,17 @@ export SF_GRT_SHADOW_LAYER          = M8
 export SF_GRT_REPAIR                = 0
 # Clock nets route with the default rule (see global_route.tcl)
 export SF_GRT_NO_NDR                = 1
+# M7 keeps all its tracks over the slices, where no via can land on M6
+# (global_route.tcl). The regions that restore the router's own count
+# elsewhere are laid on routing cells of 0.57 um.
+export SF_GRT_BLOCK_LAYER           = M7
+export SF_GRT_TILE                  = 0.57
 
 # ============================================================================
 # Detailed routing
 # ============================================================================
 
-# Iterations 0 and 1, as on the slice. The top's second global route still
-# overflowed by about 48,000, mostly at the west end of the slices, and on the
-# slice with 61,012 two iterations took 90 minutes.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The router runs to completion, since the global route has no overflow
 
 # ============================================================================
 # ECO
@@ -177,6 +179,18 @@ export DETAILED_ROUTE_END_ITERATION = 1
 # and setup is repaired with 5 ps of margin.
 export SF_ECO_CLOCK_SLEW   = 75
 export SF_ECO_SETUP_MARGIN = 5
+
+# ============================================================================
+# Swaps
+# ============================================================================
+
+# A swap needs no new wire, so these margins stand only against sign-off's
+# own extraction, which the stage's timing matched to 0.1 ps in run 26c.
+# Port registers are held within 46 ps of their mean at SS and FF, which
+# keeps TT, between them, inside the limit of 50 ps too.
+export SF_ECO_SWAP_SETUP_MARGIN = 2
+export SF_ECO_SWAP_HOLD_MARGIN  = 2
+export SF_ECO_PORT_SKEW         = 46
 
 # ============================================================================
 # Finishing
