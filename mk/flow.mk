@@ -193,13 +193,17 @@ $(BUILD)/%/eco.done: $(BUILD)/%/keys/eco $(BUILD)/%/route.done
 	touch $@
 
 # Flavor swaps on the repaired database, which need no new wire
-# (flow/scripts/eco_swap.tcl)
+# (flow/scripts/eco_swap.tcl), in func, shift and func again
 $(BUILD)/%/swap.done: $(BUILD)/%/keys/swap $(BUILD)/%/eco.done
 	cp $(BUILD)/$*/eco.odb $(call results,$*)/5_route.odb
 	$(call orfs,$*,$(call tree_views,$*)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_extract.tcl \
 	  RUN_LOG_NAME_STEM=5_5_swap_extract > $(BUILD)/$*/logs/swap_extract.log 2>&1
-	$(call orfs,$*,$(call tree_views,$*)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_swap.tcl \
-	  RUN_LOG_NAME_STEM=5_5_swap > $(BUILD)/$*/logs/swap.log 2>&1
+	pass=0; for mode in func shift func; do \
+	  pass=$$((pass + 1)); \
+	  $(call orfs,$*,$(call tree_views,$*)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_swap.tcl \
+	    SF_SWAP_MODE=$$mode SF_SWAP_SDC=$(ROOT)/constraints/$*_$$mode.sdc \
+	    RUN_LOG_NAME_STEM=5_5_swap_$$pass > $(BUILD)/$*/logs/swap_$$pass.log 2>&1 || exit 1; \
+	done
 	cp $(call results,$*)/5_route.odb $(BUILD)/$*/swap.odb
 	touch $@
 

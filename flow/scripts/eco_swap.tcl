@@ -7,14 +7,21 @@
 # this one route their changes again, and in run 26c the new wires took back
 # 18 ps of setup and 20 ps of hold margin. The last picoseconds are therefore
 # taken by swaps alone, on the parasitics of the routed database.
+# One mode a session
+# The stage runs in func, then in shift, then in func again, each time with
+# that mode's constraints alone. In run 27 the swaps of the func mode left
+# scan_en 2.2 ps short of hold at a scan enable pin in shift.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+set no_constraints [open $::env(RESULTS_DIR)/5_5_swap_none.sdc w]
+close $no_constraints
+load_design 5_route.odb 5_5_swap_none.sdc
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
 set ::clock_tree_built 1
-read_sdc $::env(SF_FLOW_SDC)
+read_sdc $::env(SF_SWAP_SDC)
 set_propagated_clock [all_clocks]
+set mode $::env(SF_SWAP_MODE)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -60,91 +67,93 @@ foreach inst [$block getInsts] {
 # Port registers
 # Registers that take an input port through logic, or drive an output port,
 # without the clock, scan and static ports. Their clock pins must stay within
-# the skew limit of the mean of all of them.
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-  if { ![regexp {^(scan_|mirror)} [get_name $port]] } {
-    lappend inputs $port
-  }
-}
-set outputs {}
-foreach port [all_outputs] {
-  if { ![regexp {^scan_} [get_name $port]] } {
-    lappend outputs $port
-  }
-}
-set registers [dict create]
-foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] \
-                   [get_fanin -to $outputs -flat -startpoints_only]] {
-  if { [get_property $pin is_port] } {
-    continue
-  }
-  set inst [get_cells -of_objects $pin]
-  if { [[[sta::sta_to_db_inst $inst] getMaster] isSequential] } {
-    dict set registers [get_full_name $inst] $inst
-  }
-}
-set port_clock_pins {}
-dict for {name inst} $registers {
-  foreach pin [get_pins -of_objects $inst] {
-    if { [get_property $pin lib_pin_name] == "CLK" } {
-      lappend port_clock_pins $pin
+# the skew limit of the mean of all of them. The limit is the func mode's.
+if { $mode == "func" } {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if { ![regexp {^(scan_|mirror)} [get_name $port]] } {
+      lappend inputs $port
     }
   }
-}
-utl::info FLW 970 "[llength $port_clock_pins] port registers."
-
-# Port register skew
-# The late arrival at the slow corner and the early one at the fast corner
-# are each held within the limit of their mean. A leaf driver of a register
-# outside it becomes one flavor faster or slower, with every register on it.
-proc port_skew { pins } {
-  set worst {}
-  foreach side {arrival_max_rise arrival_min_rise} {
-    set sum 0.0
-    foreach pin $pins {
-      set arrival($pin) [get_property $pin $side]
-      set sum [expr { $sum + $arrival($pin) }]
+  set outputs {}
+  foreach port [all_outputs] {
+    if { ![regexp {^scan_} [get_name $port]] } {
+      lappend outputs $port
     }
-    set mean [expr { $sum / [llength $pins] }]
-    foreach pin $pins {
-      set deviation [expr { $arrival($pin) - $mean }]
-      if { ![dict exists $worst $pin] || abs($deviation) > abs([dict get $worst $pin]) } {
-        dict set worst $pin $deviation
+  }
+  set registers [dict create]
+  foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] \
+                     [get_fanin -to $outputs -flat -startpoints_only]] {
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    if { [[[sta::sta_to_db_inst $inst] getMaster] isSequential] } {
+      dict set registers [get_full_name $inst] $inst
+    }
+  }
+  set port_clock_pins {}
+  dict for {name inst} $registers {
+    foreach pin [get_pins -of_objects $inst] {
+      if { [get_property $pin lib_pin_name] == "CLK" } {
+        lappend port_clock_pins $pin
       }
     }
   }
-  return $worst
-}
+  utl::info FLW 970 "[llength $port_clock_pins] port registers."
 
-for { set pass 1 } { $pass <= 4 } { incr pass } {
-  set leaves [dict create]
+  # Port register skew
+  # The late arrival at the slow corner and the early one at the fast corner
+  # are each held within the limit of their mean. A leaf driver of a register
+  # outside it becomes one flavor faster or slower, with every register on it.
+  proc port_skew { pins } {
+    set worst {}
+    foreach side {arrival_max_rise arrival_min_rise} {
+      set sum 0.0
+      foreach pin $pins {
+        set arrival($pin) [get_property $pin $side]
+        set sum [expr { $sum + $arrival($pin) }]
+      }
+      set mean [expr { $sum / [llength $pins] }]
+      foreach pin $pins {
+        set deviation [expr { $arrival($pin) - $mean }]
+        if { ![dict exists $worst $pin] || abs($deviation) > abs([dict get $worst $pin]) } {
+          dict set worst $pin $deviation
+        }
+      }
+    }
+    return $worst
+  }
+
+  for { set pass 1 } { $pass <= 4 } { incr pass } {
+    set leaves [dict create]
+    dict for {pin deviation} [port_skew $port_clock_pins] {
+      if { abs($deviation) > $skew_limit } {
+        set driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+        dict set leaves [$driver getName] [expr { $deviation > 0 ? 1 : -1 }]
+      }
+    }
+    if { [dict size $leaves] == 0 } {
+      break
+    }
+    dict for {name step} $leaves {
+      set inst [$block findInst $name]
+      if { [swap_flavor $inst $step] } {
+        utl::info FLW 971 "Clock leaf $name to [[$inst getMaster] getName]."
+      } else {
+        utl::warn FLW 972 "Clock leaf $name ([[$inst getMaster] getName]) has no flavor left."
+      }
+    }
+  }
+  set over 0
   dict for {pin deviation} [port_skew $port_clock_pins] {
     if { abs($deviation) > $skew_limit } {
-      set driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
-      dict set leaves [$driver getName] [expr { $deviation > 0 ? 1 : -1 }]
+      incr over
+      utl::info FLW 973 "[get_full_name $pin] [format %.1f $deviation] ps from the mean."
     }
   }
-  if { [dict size $leaves] == 0 } {
-    break
-  }
-  dict for {name step} $leaves {
-    set inst [$block findInst $name]
-    if { [swap_flavor $inst $step] } {
-      utl::info FLW 971 "Clock leaf $name to [[$inst getMaster] getName]."
-    } else {
-      utl::warn FLW 972 "Clock leaf $name ([[$inst getMaster] getName]) has no flavor left."
-    }
-  }
+  utl::info FLW 974 "$over port registers outside [format %.1f $skew_limit] ps of the mean."
 }
-set over 0
-dict for {pin deviation} [port_skew $port_clock_pins] {
-  if { abs($deviation) > $skew_limit } {
-    incr over
-    utl::info FLW 973 "[get_full_name $pin] [format %.1f $deviation] ps from the mean."
-  }
-}
-utl::info FLW 974 "$over port registers outside [format %.1f $skew_limit] ps of the mean."
 
 # Setup and hold
 # repair_timing stops in the global router's callback when it swaps a cell

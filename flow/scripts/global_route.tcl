@@ -20,7 +20,7 @@ load_design 4_cts.odb 4_cts.sdc
 if { [env_var_exists_and_non_empty SF_GRT_SHADOW_LAYER] } {
   set shadow_name $::env(SF_GRT_SHADOW_LAYER)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$shadow_name \
-    -clock $::env(MIN_ROUTING_LAYER)-$shadow_name
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$shadow_name
   set_global_routing_layer_adjustment $shadow_name 1.0
 }
 
@@ -199,7 +199,7 @@ report_tns
 # route of run 15 put 8,086 um of signal wire on M8 before this was added.
 if { [env_var_exists_and_non_empty SF_GRT_SHADOW_LAYER] } {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set shadow [[ord::get_db_tech] findLayer $::env(SF_GRT_SHADOW_LAYER)]
   set used 0
   foreach net [[ord::get_db_block] getNets] {

@@ -164,6 +164,11 @@ export SF_GRT_NO_NDR                = 1
 # elsewhere are laid on routing cells of 0.57 um.
 export SF_GRT_BLOCK_LAYER           = M7
 export SF_GRT_TILE                  = 0.57
+# The tree's inner nets route on M5 to M7, whose resistance the tree was
+# built for. Routed from M2 they brought the clock to a schedule register
+# at 974 ps at SS on the global routes, where the setup paths to the slices
+# lost 225 ps (run 27); from M5 these paths lost 147 ps.
+export MIN_CLK_ROUTING_LAYER        = M5
 
 # ============================================================================
 # Detailed routing
