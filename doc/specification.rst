@@ -1462,16 +1462,16 @@ across
 
 The 704 far egress pieces of the four slices need about 80 to 90 % of the
 tracks that the row channel and the middle channel offer where they
-converge, with the corridors' own logic, its pin access on M2 and the hold
-buffers after the tree still to come. The global route after the tree has
-overflowed there in every run since the pieces left the slices (runs 24u,
-25t and 25t2). Routing the pieces through the slices instead overflowed the
-slice's inner end (run 22). With 22 bits a far piece, this outline leaves
-the top too few tracks to route. Either the far pieces must become narrower, for
-example with the control bits (``valid``, ``soc``, ``src``) taken from the
-near slices and the far pieces carrying data alone, which changes the
-egress merge's agreement check, or the corridors must grow beyond the
-outline goal.
+converge. The global route after the tree overflowed there in runs 24u to
+26, and that overflow was first read as a lack of tracks. It was not. The
+global router halves a layer's capacity wherever the layer below is
+obstructed, for the fat vias it expects, and so counted 4 of the 8.9 M7
+tracks of a routing cell over every slice, where no via can land. Column
+buses that met five to a column overflowed over a whole slice, and the
+router's detours around them filled the corridors. The global route
+script therefore doubles M7 and halves it again outside the slices
+(``SF_GRT_BLOCK_LAYER``). With that, the top's global route after the tree
+has no overflow (run 27), and the corridors carry the 22-bit far pieces.
 
 12 Clocking
 ===========
@@ -1512,6 +1512,12 @@ its own nearest leaf. The schedule table's gate had driven 64 registers with
 1.25 ns of clock slew in the routed top (run 16). On the placed top of run 19
 the two changes narrowed the ungated registers from 635-885 ps to
 632-810 ps and the gated ones from 674-975 ps to 668-847 ps.
+
+The tree is built for the resistance of M5 (``set_wire_rc -clock -layer
+M5``), so its inner nets are routed on M5 to M7 and only the leaf nets
+reach down to M2. Routed from M2, as every net was up to run 27, the
+clock of the schedule registers came 141 ps later on the global routes
+(974 ps at SS instead of 833 ps).
 
 The budgets below hold at the slow corner. The first ones (150 ps of slice
 insertion, 320 ps at the top) were set before any tree had been built. They

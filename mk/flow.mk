@@ -174,11 +174,14 @@ $(BUILD)/%/route.done: $(BUILD)/%/keys/detail $(BUILD)/%/grt.done
 # parasitics, in two rounds (flow/scripts/eco.tcl). Each run starts again
 # from the database of detailed routing. A round that stops on a pin without
 # access points has listed the pin and is run again, each time with one more
-# pin listed.
+# pin listed. Round 1 routes every signal net of the slice again; the top
+# routes only the nets that its rounds change, since a route of the whole
+# top takes as long as its detailed routing.
+eco_rounds = $(if $(filter sf_core,$(1)),2 3,1 2)
 $(BUILD)/%/eco.done: $(BUILD)/%/keys/eco $(BUILD)/%/route.done
 	cp $(BUILD)/$*/route.odb $(call results,$*)/5_route.odb
 	rm -f $(call results,$*)/5_4_eco_blocked_pins_*.txt
-	for round in 1 2; do \
+	for round in $(call eco_rounds,$*); do \
 	  $(call orfs,$*,$(call tree_views,$*)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_extract.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco_extract_$$round > $(BUILD)/$*/logs/eco_extract_$$round.log 2>&1 || exit 1; \
 	  for attempt in 1 2 3 4; do \

@@ -114,3 +114,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 26c,sf_slice,ECO round 1 (signal nets rerouted; clock wires kept; 12 threads; own SPEF read),-0.017,-0.088,-0.010,,0,,26_slice_signoff.rst
 26c,sf_slice,ECO round 2 (737 changed nets and 159 around a blocked pin rerouted; own SPEF read),-0.013,-0.104,-0.005,,0,,26_slice_signoff.rst
 26c,sf_slice,signoff (slack and clocks open),-0.013,,-0.005,,0,,26_slice_signoff.rst
+27,sf_core,global route of run 26's tree with M7 doubled over the slices (4 threads; 3 minutes),,,,0,,,27_top_grt_and_swaps.rst
+27,sf_slice,swap stage on run 26c's ECO database (func only; own SPEF read),0.0025,0.0,0.0014,,0,,27_top_grt_and_swaps.rst
+27,sf_slice,signoff (slack open: shift hold at 2 scan enable pins),0.003,,-0.0022,,0,,27_top_grt_and_swaps.rst
+27,sf_core,global route after the tree and hold repair (views of 27; 12 threads),-0.225,-10.670,-0.197,0,,,27_top_grt_and_swaps.rst
+27,sf_core,global route of the same tree with its inner clock nets from M5 (4 threads),-0.147,-3.329,-0.131,0,,,27_top_grt_and_swaps.rst

@@ -27,11 +27,11 @@ sf_slice,core_area_um2,18323.2
 sf_slice,die_area_um2,18488.2
 sf_slice,excepted_endpoints,2002
 sf_slice,exceptions,3
-sf_slice,hold_slack_ns,-0.002209
+sf_slice,hold_slack_ns,0.002062
 sf_slice,multicycles,3
 sf_slice,period_ns,1
-sf_slice,power_mw,84.4392
-sf_slice,setup_slack_ns,0.002997
+sf_slice,power_mw,84.4409
+sf_slice,setup_slack_ns,0.002271
 sf_slice,synth_cells,39637
 sf_slice,timed_endpoints,44060
 sf_slice,wire_length_um,490228

@@ -15,29 +15,21 @@ The design is described in `doc/specification.rst`, its ports and registers
 in `doc/interface.rst`, the buses across the slices in `doc/bus_plan.rst`,
 the review findings in `doc/design_review.rst`, and the integration notes in `doc/integration.rst`.
 
-**The design is not signed off, and its top has not been routed.** The
-floorplan is two rows of two slices, the east one of each row mirrored
-(MY), with lanes between mirrored slices through their inner edges. The
-slice of 320.976 x 57.6 um routes globally without overflow and in detail
-without violations, and its scripted ECO stage repairs it on the routed
-database in two rounds. `signoff` passes it in every class but two
-(run 26c): setup misses by 13.0 ps at 27 endpoints and hold by 5.0 ps at
-FF, and two port registers stand 50.2 and 51.3 ps from the mean against
-50 ps. Its static IR drop of 0.462 % is within the slice's 0.5 % share. The top, built with the routed
-slice's views, overflows 1,222 at global route after its tree and hold
-repair (run 26). Half of that lies in six M7 column buses over the south
-row, where the global router counts 4 of the 8.4 tracks of a routing cell,
-and a third in routing cells on the slices' inner edges that have no
-capacity. The rest lies in the corridors, whose tracks the far egress
-pieces nearly fill: the middle channel is 98.6 % taken at the row channel
-by nets that can cross nowhere else (`make report-corridors`,
-specification section 11.4). With 22 bits a far egress piece, this
-outline of at most 96,000 um2 and channels of at most 10 um leave the top
-too few tracks. Narrower far pieces (an RTL change of the egress merge's
-agreement check) or a larger outline are needed, and neither has been
-made. Every open item is listed in `signoff/pending`. The figures of run
-19 below belong to the stacked floorplan, which was given up, and are kept
-for comparison only.
+**The design is not signed off.** The slice is: `signoff` passes it in
+every class (run 28, `SIGNOFF PASS sf_slice`), with +2.3 ps of setup at SS,
++2.1 ps of hold at FF, port registers within 48.3 ps of their mean and a
+static IR drop of 0.462 %. The top is not yet: it routes globally without
+overflow after its tree (run 28), but its detailed route, extraction and
+`signoff` run are still open, and at global route it misses setup by
+146.8 ps and hold by 130.8 ps. The floorplan is two rows of two slices, the
+east one of each row mirrored (MY), with lanes between mirrored slices
+through their inner edges. The top's global overflow of runs 24u to 26
+(1,222 in run 26) came from the global router's model of M7, which it
+halved over the slices for vias that cannot land there, not from a lack of
+tracks in the corridors (run 27, specification section 11.4). Every open
+item is listed in `signoff/pending`. The figures of run 19 below belong to
+the stacked floorplan, which was given up, and are kept for comparison
+only.
 
 **RTL freeze.** The freeze of commit 5c5c041 ended with the RTL of the
 two-row floorplan (commit 1df6eb4), whose reasons are runs 18 and 19 and the
@@ -61,13 +53,13 @@ every timing figure is an estimate.
 | Top die area | at most 96,000 um2 | 692.55 x 138.51 um = 95,925 um2 (run 21) | 681.696 x 136.08 um |
 | Slice SRAM cuts | at most 60 % of the tracks | worst 50.3 % at SRAM 2 (run 24h) | not measured |
 | Slice global route | no overflow | none after the tree, with no reserve on M6 and 0.15 on M4 and M5 (runs 24j, 25 and 26) | 44,992 |
-| Top global route | no overflow | 1,222 after the tree and hold repair, 600 of it in six M7 columns over the south row and 411 in slice edge cells with no capacity (run 26); 1,120 with the placement of run 25t (run 25t2) | 18,003 |
-| Fabric clock, slice | 1.0 GHz at SS, hold at FF | -13.0 ps setup at SS (27 endpoints), -5.0 ps hold at FF (23), extracted, after the two-round ECO stage (run 26c, `signoff`) | -214.0 ps setup, -13.3 ps hold at FF, extracted |
-| Fabric clock, top | 1.0 GHz at SS, hold at FF | -1,024.6 ps setup and -289.4 ps hold at global route after the tree and 6,025 hold buffers, not extracted, with detours around the overflow (run 26) | -127.5 ps setup, -267.1 ps hold, extracted |
+| Top global route | no overflow | none after the tree and hold repair, with M7 counted at its full tracks over the slices (runs 27 and 28); 1,222 with the router's halved M7 (run 26) | 18,003 |
+| Fabric clock, slice | 1.0 GHz at SS, hold at FF | +2.3 ps setup at SS, +2.1 ps hold at FF in func and shift, extracted, after the ECO and swap stages (run 28, `signoff`) | -214.0 ps setup, -13.3 ps hold at FF, extracted |
+| Fabric clock, top | 1.0 GHz at SS, hold at FF | -146.8 ps setup and -130.8 ps hold at global route after the tree and 4,766 hold buffers, not extracted (run 28); the worst paths are the schedule word to the slices, whose nets no repair has buffered, and scan links between clock branches | -127.5 ps setup, -267.1 ps hold, extracted |
 | Flat timing over both levels | met at SS and FF, func and shift | not run | -246.1 ps setup, -333.7 ps hold at SS in func |
-| Slice and top routing, DRC, LVS | clean | slice clean in `signoff` (run 26c); top not routed | dirty (pending rows of run 19) |
-| Static IR drop | 3 % per rail (2.5 % top, 0.5 % slice) | slice 0.461 % on VDD, 0.462 % on VSS (run 26c); top not run | slice 0.83 %, top 1.84 %, sum 2.97 % |
-| Clock slew, port register skew, pin slew and capacitance | 60 ps at TT, 50 ps, Liberty limits | slice: clock slew 54.0 ps, port registers within 50.2 ps at TT and 51.3 ps at FF (2 of 2,032 over), no pin over its slew or capacitance limit (run 26c); top not measured | slice clock slew 74 ps; top 253.6 ps |
+| Slice and top routing, DRC, LVS | clean | slice clean in `signoff` (run 28); top not yet routed in detail | dirty (pending rows of run 19) |
+| Static IR drop | 3 % per rail (2.5 % top, 0.5 % slice) | slice 0.461 % on VDD, 0.462 % on VSS (run 28); top not run | slice 0.83 %, top 1.84 %, sum 2.97 % |
+| Clock slew, port register skew, pin slew and capacitance | 60 ps at TT, 50 ps, Liberty limits | slice: clock slew 52.7 ps, port registers within 44.6, 46.9 and 48.3 ps at SS, TT and FF, no pin over its slew or capacitance limit (run 28); top not measured | slice clock slew 74 ps; top 253.6 ps |
 | Loop from dispatch to next decision | at most 16 cycles | 14 cycles on RTL | 14 on the final netlists |
 | Offered load at 40 % | at least 39.5 % | 40.00 % (bench, test=workload) | same RTL function |
 | Accepted over offered | at least 0.99 | 1.003 (40.13 / 40.00) | 1.003 |
