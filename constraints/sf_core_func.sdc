@@ -41,6 +41,12 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [get_ports {ing_credit ing_ready egr_valid egr_soc egr_data}]
 set_load 8 [get_ports {ahb_hreadyout ahb_hrdata ahb_hresp irq scan_out}]
 
+# The slice models give their input pins no slew limit, so without this the
+# schedule word reached the slices over 600 um from one inverter, with 1.8 ns
+# of slew, and no repair saw a violation (run 27). The library's own limit
+# of 320 ps is set on every pin.
+set_max_transition 320 [current_design]
+
 # Budgets count from the mean clock arrival at the registers once the tree is built.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -37,6 +37,12 @@ set_timing_derate -late  1.10 -cell_delay $typical_rams
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 8 [all_outputs]
 
+# The slice models give their input pins no slew limit, so without this the
+# schedule word reached the slices over 600 um from one inverter, with 1.8 ns
+# of slew, and no repair saw a violation (run 27). The library's own limit
+# of 320 ps is set on every pin.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

@@ -164,7 +164,7 @@ The findings are listed below.
      - serious
      - ``fwd_X[i]`` joins ``far_X[7-i]`` of the mirror, and the slice puts bit b of the two on neighbouring tracks, so each lane is a swap of two tracks in the middle channel.
      - The lane check on the top's floorplan (``make check-lanes`` and its bad input), and the top's global route with no overflow in the middle channel.
-     - lane check passes on the placed top of run 21 (1,008 lane nets per row) and has not run on a top with the slice of run 22 (832 per row). Global route fails with 1 overflow in the middle channel (run 23i), against 2,363 in run 21i.
+     - passes: the lane check on the placed top of run 26 (656 lane nets per row, the far egress pieces no longer among them), and no overflow in the global route after the top's tree (runs 27 and 28).
    * - R18
      - Near the inner end five SRAMs would share 79 um, two of them one above the other, and 644 to 926 nets would cross where about 600 tracks are 60 %.
      - serious
@@ -206,7 +206,7 @@ The findings are listed below.
      - minor
      - Narrow control may take up to about 150 wires at any cut of the bands and the row channel.
      - The top's global route with no overflow in the bands and the row channel.
-     - fails: 44 overflow at the mouth of the row channel beside the west end and none in the north band, in a global route with ideal clocks (run 23i)
+     - passes: no overflow anywhere in the global route after the top's tree (runs 27 and 28), against 44 at the mouth of the row channel in run 23i
 
 2 Covering Tests and Runs
 =========================

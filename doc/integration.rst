@@ -17,9 +17,7 @@ middle channel in both. The core runs on one clock, ``clk``, at 1.0 GHz in
 ASAP7 and is timed at SS (0.63 V, 100 C) for setup and at FF for hold
 (Bochum-SF Switch Core Specification, section 1).
 
-The design is not signed off at either level. The slice of the two-row
-floorplan has been routed and judged by sign-off, the top has not been
-routed (section 10). Figures of the
+The slice is signed off (run 28), the top is not (section 10). Figures of the
 superseded stacked floorplan are given only where nothing has been
 measured on the current one, and they are marked as such.
 
@@ -357,7 +355,7 @@ pins spread along its length, so the top is given 2.5 % and a slice 0.5 %
 measured drops.
 
 ============  ========  ==========  ================  ================================
-Level         Share     Of 0.63 V   Two-row (run 26)  Run 19, stacked
+Level         Share     Of 0.63 V   Two-row (run 28)  Run 19, stacked
 ============  ========  ==========  ================  ================================
 ``sf_core``   2.5 %     15.75 mV    not measured      1.84 % on VSS, 1.66 % on VDD
 ``sf_slice``  0.5 %     3.15 mV     0.462 % on VSS    0.83 % on VSS, 0.66 % on VDD
@@ -418,9 +416,8 @@ routed.
 10 Sign-off Status
 ==================
 
-Nothing is signed off at either level. The function checks pass on the
-RTL, the slice has been routed and judged by ``signoff``, and the top has
-reached global routing. The state of each check is listed below. Each miss stands in ``signoff/pending`` with
+The slice is signed off: ``signoff run signoff/sf_slice.toml`` passed
+every class in run 28. The top is not. The state of each check is listed below. Each miss stands in ``signoff/pending`` with
 its figure and cause.
 
 ============================  ======================================================================
@@ -428,20 +425,20 @@ Check                         State
 ============================  ======================================================================
 function                      lock, design, bench, mutants and coverage pass at both levels on the
                               RTL of the two-row floorplan (``signoff run --only``)
-global route                  slice none after the tree (run 26), top 1,222 after its tree and
-                              hold repair (run 26)
-setup and hold                slice -13.0 ps at SS and -5.0 ps at FF, extracted (run 26c), top
-                              -1,024.6 ps and -289.4 ps at global route, not extracted (run 26)
-routing, drc, lvs             slice clean (run 26c); top not routed. The top's lvs was killed at
+global route                  none after the tree at either level (slice run 26, top runs 27
+                              and 28)
+setup and hold                slice +2.3 ps at SS and +2.1 ps at FF in both modes, extracted
+                              (run 28); top -146.8 ps and -130.8 ps at global route, not
+                              extracted (run 28)
+routing, drc, lvs             slice clean (run 28); top see below. The top's lvs was killed at
                               49 GB on the stacked top (run 17), and the pin trace stands in for it
-clocks, electrical, ir        slice port register skew 51.3 ps against 50 ps at 2 of 2,032
-                              registers; clock slew, pin slew, capacitance and IR drop (0.462 %)
-                              pass (run 26c); top not measured
+clocks, electrical, ir        slice: port registers within 48.3 ps of their mean, clock slew
+                              52.7 ps, pin slew, capacitance and IR drop (0.462 %) pass (run 28);
+                              top not measured
 flat timing, clock levels     not run on this floorplan, and no IR sum either
 scan shift, four-state, loop  not run on the final netlists of this floorplan. The loop is 14
                               cycles on the RTL (``test=workload``)
-lanes, bus plan, pin trace    lanes pass on the placed top of run 21, whose slice still passed the
-                              egress pieces through the mirror. The bus plan check passed 11 of
+lanes, bus plan, pin trace    lanes pass on the placed top of run 26 (656 lane nets per row). The bus plan check passed 11 of
                               17 items on the slice of run 24j and the unrouted top of run 24u.
                               The pin trace has not run on this floorplan
 ============================  ======================================================================

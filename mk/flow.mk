@@ -174,10 +174,11 @@ $(BUILD)/%/route.done: $(BUILD)/%/keys/detail $(BUILD)/%/grt.done
 # parasitics, in two rounds (flow/scripts/eco.tcl). Each run starts again
 # from the database of detailed routing. A round that stops on a pin without
 # access points has listed the pin and is run again, each time with one more
-# pin listed. Round 1 routes every signal net of the slice again; the top
-# routes only the nets that its rounds change, since a route of the whole
-# top takes as long as its detailed routing.
-eco_rounds = $(if $(filter sf_core,$(1)),2 3,1 2)
+# pin listed. Round 1 routes every signal net of the slice again. The top
+# runs no round until its detailed route ends clean: in run 28, 6 shorts and
+# a spacing violation on M6 stood from iteration 35 on, and a route of a
+# round's changes would run through the router's iterations again.
+eco_rounds = $(if $(filter sf_core,$(1)),,1 2)
 $(BUILD)/%/eco.done: $(BUILD)/%/keys/eco $(BUILD)/%/route.done
 	cp $(BUILD)/$*/route.odb $(call results,$*)/5_route.odb
 	rm -f $(call results,$*)/5_4_eco_blocked_pins_*.txt

@@ -174,7 +174,11 @@ export MIN_CLK_ROUTING_LAYER        = M5
 # Detailed routing
 # ============================================================================
 
-# The router runs to completion, since the global route has no overflow
+# The router stops after iteration 40. In run 28 it reached 7 violations on
+# M6 by iteration 35, which stood to the 57th, and the 58th ran on one thread
+# for 15 minutes without finishing when it was stopped. The database is
+# written with its markers, for the ECO and for inspection.
+export DETAILED_ROUTE_END_ITERATION = 40
 
 # ============================================================================
 # ECO

@@ -121,13 +121,19 @@ Closed:
   the far egress pieces out of the slice (run 24h). The rule counts M2 with
   the other horizontal layers, so it passed with margin while the global
   route with the platform's reserves overflowed along the same cuts (run 24).
-- The slice routed: no global overflow with no reserve on M6, its top layer,
-  and 0.15 on M4 and M5; detailed routing without violations; the two-round
-  ECO stage on the routed database, which repairs slew, capacitance, clock
-  leaves, setup and hold and routes the changed nets again; `signoff`
-  passes its routing, drc, lvs, electrical and ir checks (run 26c).
+- The slice signed off (run 28, `SIGNOFF PASS sf_slice`): no global
+  overflow with no reserve on M6, its top layer, and 0.15 on M4 and M5;
+  detailed routing without violations; the two-round ECO stage on the
+  routed database, which repairs slew, capacitance, clock leaves, setup and
+  hold and routes the changed nets again; and the swap stage, which then
+  closes setup, hold and port register skew by cell flavors alone, in func,
+  shift and func again, with no wire routed again.
 - The slice's static IR drop within its 0.5 % share: 0.462 % with M5
-  straps at 2.7 um and 0.216 um straps over each SRAM (runs 25 and 26c).
+  straps at 2.7 um and 0.216 um straps over each SRAM (runs 25 and 28).
+- The top's global route without overflow after its tree and hold repair
+  (runs 27 and 28), once M7 is counted at its full tracks over the slices,
+  where the router had halved it for vias that cannot land there; the
+  tree's inner nets on M5 to M7, the layers it was built for.
 - The top's corridor demand measured against its tracks
   (`make report-corridors`, specification section 11.4).
 - The static `mirror` pin of the slice has two cycles, held by the mirror
