@@ -430,17 +430,19 @@ global route                  none after the tree at either level (slice run 26,
 setup and hold                slice +2.3 ps at SS and +2.1 ps at FF in both modes, extracted
                               (run 28); top -146.8 ps and -130.8 ps at global route, not
                               extracted (run 28)
-routing, drc, lvs             slice clean (run 28); top see below. The top's lvs was killed at
-                              49 GB on the stacked top (run 17), and the pin trace stands in for it
+routing, drc, lvs             slice clean (run 28). The top's detailed route was stopped in its
+                              58th iteration with 7 violations on M6 (run 28). The top's lvs was
+                              killed at 49 GB on the stacked top (run 17), and the pin trace
+                              stands in for it
 clocks, electrical, ir        slice: port registers within 48.3 ps of their mean, clock slew
                               52.7 ps, pin slew, capacitance and IR drop (0.462 %) pass (run 28);
                               top not measured
 flat timing, clock levels     not run on this floorplan, and no IR sum either
 scan shift, four-state, loop  not run on the final netlists of this floorplan. The loop is 14
                               cycles on the RTL (``test=workload``)
-lanes, bus plan, pin trace    lanes pass on the placed top of run 26 (656 lane nets per row). The bus plan check passed 11 of
-                              17 items on the slice of run 24j and the unrouted top of run 24u.
-                              The pin trace has not run on this floorplan
+lanes, bus plan, pin trace    lanes pass on the placed top of run 26 (656 lane nets per row). The
+                              bus plan check passed 11 of 17 items on the slice of run 24j and the
+                              unrouted top of run 24u. The pin trace has not run on this floorplan
 ============================  ======================================================================
 
 11 Rebuilding

@@ -1850,13 +1850,14 @@ On the two-row floorplan the slice has been placed and routed. After its
 tree it overflowed 1,365 in run 22j and 1,260 in run 24h with the
 platform's reserves, and none from run 24j on, with no reserve on M6 and
 0.15 on M4 and M5 (section 11.2). It routes in detail without violations,
-and its ECO stage repairs it on the routed database in two rounds. With the
-M5 grid of run 25 its static drop is 0.462 %. ``signoff`` passes the slice in every class but its timing
-(-13.0 ps setup, -5.0 ps hold) and port register skew (51.3 ps against
-50 ps) (run 26c). The top overflows
-1,222 at global route after its tree and hold repair (run 26), for the
-reasons of section 11.4, and has not been routed in detail or judged by
-``signoff``. The scan shift, four-state and loop simulations on the final
-netlists, flat timing, the clock levels, the IR sum, the pin trace and the
-bus plan check on a routed top have not been run. The open items are
-listed in ``signoff/pending``.
+its ECO stage repairs it on the routed database in two rounds, and its
+swap stage closes the last picoseconds by cell flavors alone. With the M5
+grid of run 25 its static drop is 0.462 %. ``signoff`` passes the slice in
+every class (run 28). The top routes globally without overflow after its
+tree once M7 is counted at its full tracks over the slices (runs 27 and
+28, section 11.4). Its first detailed route came down to 7 violations on
+M6 and was stopped in iteration 58, before it wrote a database (run 28).
+The top has not been extracted or judged by ``signoff``. The scan shift,
+four-state and loop simulations on the final netlists, flat timing, the
+clock levels, the IR sum, the pin trace and the bus plan check on a routed
+top have not been run. The open items are listed in ``signoff/pending``.

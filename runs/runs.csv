@@ -119,3 +119,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 27,sf_slice,signoff (slack open: shift hold at 2 scan enable pins),0.003,,-0.0022,,0,,27_top_grt_and_swaps.rst
 27,sf_core,global route after the tree and hold repair (views of 27; 12 threads),-0.225,-10.670,-0.197,0,,,27_top_grt_and_swaps.rst
 27,sf_core,global route of the same tree with its inner clock nets from M5 (4 threads),-0.147,-3.329,-0.131,0,,,27_top_grt_and_swaps.rst
+28,sf_slice,swap stage in func, shift and func (12 threads; own SPEF read),0.0020,0.0,0.0020,,0,,28_slice_signed_off_top_routed.rst
+28,sf_slice,signoff (SIGNOFF PASS),0.0023,,0.0021,,0,,28_slice_signed_off_top_routed.rst
+28,sf_core,global route after the tree and hold repair (views of 28; tree's inner nets from M5; 12 threads),-0.147,-3.328,-0.131,0,,,28_slice_signed_off_top_routed.rst
+28,sf_core,detailed route stopped in iteration 58 (7 to 14 violations on M6 from iteration 35; no database),,,,,7,,28_slice_signed_off_top_routed.rst

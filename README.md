@@ -18,10 +18,11 @@ the review findings in `doc/design_review.rst`, and the integration notes in `do
 **The design is not signed off.** The slice is: `signoff` passes it in
 every class (run 28, `SIGNOFF PASS sf_slice`), with +2.3 ps of setup at SS,
 +2.1 ps of hold at FF, port registers within 48.3 ps of their mean and a
-static IR drop of 0.462 %. The top is not yet: it routes globally without
-overflow after its tree (run 28), but its detailed route, extraction and
-`signoff` run are still open, and at global route it misses setup by
-146.8 ps and hold by 130.8 ps. The floorplan is two rows of two slices, the
+static IR drop of 0.462 %. The top is not: it routes globally without
+overflow after its tree (run 28), and its first detailed route came down
+to 7 violations on M6 but was stopped in its 58th iteration, before it
+wrote a database. At global route it misses setup by 146.8 ps and hold by
+130.8 ps, and it has not been extracted or judged by `signoff`. The floorplan is two rows of two slices, the
 east one of each row mirrored (MY), with lanes between mirrored slices
 through their inner edges. The top's global overflow of runs 24u to 26
 (1,222 in run 26) came from the global router's model of M7, which it
@@ -78,13 +79,16 @@ Function figures (bench, coverage, mutants) come from `signoff run` with the
 checks lock, design, bench, mutants and coverage on the RTL of this commit,
 which is that of commit 1df6eb4 with the far egress pieces leaving the
 slice at the middle channel. The slice's layout figures of the current
-column come from run 26, built from synthesis on a new machine with the
-flow of commit 2b097dd (placement, tree and routing on 10 threads, the
-ECO stage and the later ones on 12) and judged by `signoff run
-signoff/sf_slice.toml --record`. The top's come from run 26 as well,
-placed on 4 threads and built from its tree on 6 against the views of the
-slice after its first ECO of run 26 (26a), and from run 25t2. Those of the
-last column come from run 19, built with the flow of commit 71af271.
+column come from run 28 with the flow of commit 9eb5f2c: its global route,
+detailed route and ECO were run in run 26 with the flow of commit 2b097dd
+(10 threads up to routing, 12 for the ECO), and its swap stage, finishing
+and views on 12 threads, judged by `signoff run signoff/sf_slice.toml
+--record`. The top's come from runs 27 and 28, placed in run 26 on 4
+threads and built from its tree on 12 against the views of the slice of
+run 28; its detailed route of run 28 was stopped (commit 65ce54b records
+it). The top of commit 65ce54b, with the slew limit, is being built as
+run 29 and has no result here. Those of the last column come from run 19,
+built with the flow of commit 71af271.
 
 ## Closed and open
 
@@ -142,42 +146,36 @@ Closed:
   starts there.
 
 Open (each miss is listed in `signoff/pending` with its figure and cause):
-- Slice timing and port register skew in `signoff` (run 26c): setup
-  -13.0 ps at SS at 27 endpoints from `g_capture[3].index_q[1]`, hold
-  -5.0 ps at FF at 23 endpoints from `far_wr_buf[28]`, and 2 of 2,032
-  port registers 50.2 and 51.3 ps from the mean against 50 ps. The ECO
-  stage's second round repairs to +5 ps of setup and 15 ps of hold, and
-  routing its nets again takes that margin back; a round that keeps more
-  margin, or a third round, has not been tried.
-- Top global route: 1,222 overflow after the tree and hold repair (run 26),
-  1,120 to 2,088 in runs 24u to 25t2, against 247 while the far egress
-  pieces still passed through the mirror (run 23i), whose slice then
-  overflowed at its inner end (run 22). Six M7 column buses over the south
-  row take 600 of it, because the global router counts 4 of the 8.4 M7
-  tracks of a routing cell over a slice, and routing cells on the slices'
-  inner edges, which have no capacity on the layers that a slice blocks,
-  take 411. Whether the detailed router can route those has not been tried,
-  because the corridors are short as well: the corridor report puts the
-  middle channel's vertical tracks at the row channel at 98.6 % and the row
-  channel at 89.6 % of the tracks left after straps and reserves, with nets
-  that can cross nowhere else (run 26). The far egress pieces of 22 bits
-  are most of that demand. A fix needs narrower far pieces, which changes
-  the egress merge's agreement check in the RTL, or a larger outline than
-  the goal, and has not been made.
-- Top timing at global route: -1,024.6 ps setup from detours around the
-  overflow and -289.4 ps hold after 6,025 hold buffers (run 26). The top's
-  registers arrive at 719 to 889 ps at SS, over the 750 ps budget of the
-  specification for the latest ones.
-- Detailed routing, extraction and `signoff` of the top on this floorplan;
-  flat timing, clock levels, the IR sum, the scan shift, four-state and loop
-  simulations on the final netlists, the pin trace and the bus plan check on
-  a routed top have not been run. The bus plan check passed 11 of its 17
-  items on the slice of run 24j and the top of run 24u: the slice lanes have
-  M2 pieces where the plan gives M4 and M6, and the top's layer items need
-  detailed wires.
+- Top detailed route: the first one on this floorplan (run 28) went from
+  31,129 violations after iteration 0 to 98 after iteration 5 and 7 on M6
+  (6 shorts, 1 spacing) from iteration 35 on. Those stood to iteration
+  57, and iteration 58 ran on one thread for 15 minutes without finishing,
+  so the run was stopped before it wrote a database, and where the seven
+  lie is not known. The router now stops after iteration 40 and writes its
+  markers; the top's ECO rounds are off until it routes clean.
+- Top timing at global route (run 28): -146.8 ps setup and -130.8 ps hold,
+  not extracted. The schedule word reaches the four slices from one
+  inverter per bit over about 600 um with 1.8 ns of slew, because the slice
+  models give their input pins no slew limit and no repair saw a
+  violation. The top's constraints now set the library's 320 ps on every
+  pin; on run 27's tree that made repair buffer 302 nets and took the worst
+  schedule path to +210 ps on placement estimates, but the top built with
+  it (run 29) has not reached a result. The hold misses are scan links
+  between clock branches of the egress merge and the queue control, which
+  no ECO has repaired on a routed top yet.
+- Extraction and `signoff` of the top, flat timing, clock levels, the IR
+  sum, the scan shift, four-state and loop simulations on the final
+  netlists, the pin trace and the bus plan check on a routed top have not
+  been run. The bus plan check passed 11 of its 17 items on the slice of
+  run 24j and the top of run 24u: the slice lanes have M2 pieces where the
+  plan gives M4 and M6, and the top's layer items need detailed wires.
 - The top's lvs could not run on this machine on the stacked floorplan (it
   was killed at 49 GB, run 17). It stays a `tool:` row until it has been
   tried on a clean layout of this floorplan.
+- A clean build of the slice repeats its global route, detailed route and
+  ECO, which run 28 took over from run 26c; whether they come out the same
+  on other thread counts, and whether the swap stage then closes the slice
+  again, has not been checked.
 
 ## Tools and commands
 
