@@ -86,8 +86,9 @@ and views on 12 threads, judged by `signoff run signoff/sf_slice.toml
 --record`. The top's come from runs 27 and 28, placed in run 26 on 4
 threads and built from its tree on 12 against the views of the slice of
 run 28; its detailed route of run 28 was stopped (commit 65ce54b records
-it). The top of commit 65ce54b, with the slew limit, is being built as
-run 29 and has no result here. Those of the last column come from run 19,
+it). The top of commit 65ce54b, with the slew limit, was built as run 29
+up to its global route; its detailed route was still running when these
+figures were written. Those of the last column come from run 19,
 built with the flow of commit 71af271.
 
 ## Closed and open
@@ -158,9 +159,11 @@ Open (each miss is listed in `signoff/pending` with its figure and cause):
   inverter per bit over about 600 um with 1.8 ns of slew, because the slice
   models give their input pins no slew limit and no repair saw a
   violation. The top's constraints now set the library's 320 ps on every
-  pin; on run 27's tree that made repair buffer 302 nets and took the worst
-  schedule path to +210 ps on placement estimates, but the top built with
-  it (run 29) has not reached a result. The hold misses are scan links
+  pin. Built with it from synthesis (run 29), the top again routes
+  globally without overflow, and the schedule word's worst path improved
+  to -88.9 ps, but the worst setup path is now `ahb_hready` to the AHB
+  registers at -209.8 ps, and hold misses by 152.4 ps, both at global
+  route (run 29); those paths have not been read yet. The hold misses are scan links
   between clock branches of the egress merge and the queue control, which
   no ECO has repaired on a routed top yet.
 - Extraction and `signoff` of the top, flat timing, clock levels, the IR
