@@ -29,8 +29,24 @@ Setup TNS                     -3,328 ps     -4,960 ps
 ============================  ============  ============
 
 The schedule word improved by 58 ps, but the worst setup path now runs
-from ``ahb_hready`` to the AHB registers, 123 ps worse than in run 28. Its
-path has not been read yet. The hold misses are scan links again, between the egress merge registers in
+from ``ahb_hready`` to the AHB registers, 123 ps worse than in run 28. The
+input's budget counts from the mean register (834.9 ps at SS on this
+path), while the capturing register ``_78173_`` is clocked at 745.7 ps,
+and seven hold buffers of about 40 ps each stand on the path, three of
+them on the input's trunk ahead of its fan-out buffer::
+
+    ahb_hready (in)                  550.0 external   1387.5
+    input21953/Y (BUFx2_SL)                            1413.3
+    hold41454/Y  (BUFx2_R)                             1453.3
+    hold43488/Y  (BUFx2_R)                             1490.6
+    hold43530/Y  (BUFx2_R)                             1539.7
+    fanout28328/Y (BUFx12f_SL)                         1572.0
+    ...                                                1904.2  -209.8 slack
+
+The hold repair after the tree placed them for the input's later-clocked
+registers, on a trunk that its earlier-clocked ones share, so the spread
+of the AHB registers' clocks, not the slew limit, sets this path. The hold
+misses are scan links again, between the egress merge registers in
 the south band and the queue control, whose clock branches differ by more
 than 100 ps. Neither was repaired at global route, since the top's route
 stage runs no repair.

@@ -163,7 +163,10 @@ Open (each miss is listed in `signoff/pending` with its figure and cause):
   globally without overflow, and the schedule word's worst path improved
   to -88.9 ps, but the worst setup path is now `ahb_hready` to the AHB
   registers at -209.8 ps, and hold misses by 152.4 ps, both at global
-  route (run 29); those paths have not been read yet. The hold misses are scan links
+  route (run 29). The AHB path carries seven hold buffers that the hold
+  repair after the tree put partly on the input's trunk for its
+  later-clocked registers, so the spread of the AHB registers' clocks sets
+  it. The hold misses are scan links
   between clock branches of the egress merge and the queue control, which
   no ECO has repaired on a routed top yet.
 - Extraction and `signoff` of the top, flat timing, clock levels, the IR
