@@ -197,12 +197,15 @@ $(BUILD)/%/eco.done: $(BUILD)/%/keys/eco $(BUILD)/%/route.done
 	touch $@
 
 # Flavor swaps on the repaired database, which need no new wire
-# (flow/scripts/eco_swap.tcl), in func, shift and func again
+# (flow/scripts/eco_swap.tcl), in func, shift and func again. They take the
+# last picoseconds, so the top, which misses by a hundred and more before
+# any ECO round, skips them for now.
+swap_modes = $(if $(filter sf_core,$(1)),,func shift func)
 $(BUILD)/%/swap.done: $(BUILD)/%/keys/swap $(BUILD)/%/eco.done
 	cp $(BUILD)/$*/eco.odb $(call results,$*)/5_route.odb
-	$(call orfs,$*,$(call tree_views,$*)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_extract.tcl \
-	  RUN_LOG_NAME_STEM=5_5_swap_extract > $(BUILD)/$*/logs/swap_extract.log 2>&1
-	pass=0; for mode in func shift func; do \
+	$(if $(call swap_modes,$*),$(call orfs,$*,$(call tree_views,$*)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=5_5_swap_extract > $(BUILD)/$*/logs/swap_extract.log 2>&1)
+	pass=0; for mode in $(call swap_modes,$*); do \
 	  pass=$$((pass + 1)); \
 	  $(call orfs,$*,$(call tree_views,$*)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_swap.tcl \
 	    SF_SWAP_MODE=$$mode SF_SWAP_SDC=$(ROOT)/constraints/$*_$$mode.sdc \

@@ -153,7 +153,8 @@ Open (each miss is listed in `signoff/pending` with its figure and cause):
   57, and iteration 58 ran on one thread for 15 minutes without finishing,
   so the run was stopped before it wrote a database, and where the seven
   lie is not known. The router now stops after iteration 40 and writes its
-  markers; the top's ECO rounds are off until it routes clean.
+  markers. The top's ECO rounds are off until it routes clean, and its
+  swap passes, which take the last picoseconds, until an ECO has run.
 - Top timing at global route (run 28): -146.8 ps setup and -130.8 ps hold,
   not extracted. The schedule word reaches the four slices from one
   inverter per bit over about 600 um with 1.8 ns of slew, because the slice
