@@ -51,5 +51,26 @@ the south band and the queue control, whose clock branches differ by more
 than 100 ps. Neither was repaired at global route, since the top's route
 stage runs no repair.
 
-Not run: the detailed route of run 29 was still running when this record
-was written, and nothing after it.
+The detailed route then ran its 40 iterations in 49 minutes on 12 threads
+(23.2 GB at its peak) and ended with one short on M6::
+
+    iteration   0      1     2    3    4    5   10   20   30   33 .. 40
+    violations  31627  5763  4612 438  129  77   23   19   12   5 to 1
+
+    violation type: Short
+        srcs: net:net24167 inst:u_slice2
+        bbox = (361.3970, 14.4000) - (361.4880, 14.4320) on Layer M6
+
+The marker files of every fifth iteration of run 28 were still in the
+report folder (``5_route_drc.rpt-45.rpt`` and ``-50.rpt``, written at
+06:16 and 06:18). All seven of its violations lay on M6 at the slices'
+inner edges, x = 361.488 um (east edge of ``u_slice0`` and ``u_slice2``)
+and x = 371.112 um (west edge of the mirrored ``u_slice1`` and
+``u_slice3``): six shorts of a top wire with the slice's obstruction, most
+3 nm deep and one track wide, and one spacing violation to the obstruction
+beside ``sched[55]``. The abstract blocks M6 up to the slice edge itself,
+and the router left top wires a few nanometres inside it, which it then
+could not move. Run 29's one short is of the same kind.
+
+Not run, at the time of writing: finishing, extraction and ``signoff``
+of the top of run 29, and the checks on its netlists.

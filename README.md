@@ -19,10 +19,9 @@ the review findings in `doc/design_review.rst`, and the integration notes in `do
 every class (run 28, `SIGNOFF PASS sf_slice`), with +2.3 ps of setup at SS,
 +2.1 ps of hold at FF, port registers within 48.3 ps of their mean and a
 static IR drop of 0.462 %. The top is not: it routes globally without
-overflow after its tree (run 28), and its first detailed route came down
-to 7 violations on M6 but was stopped in its 58th iteration, before it
-wrote a database. At global route it misses setup by 146.8 ps and hold by
-130.8 ps, and it has not been extracted or judged by `signoff`. The floorplan is two rows of two slices, the
+overflow after its tree, and in detail to one short on M6 at a slice
+edge (run 29). At global route it misses setup by 209.8 ps and hold by
+152.4 ps, and no ECO has run on it yet. The floorplan is two rows of two slices, the
 east one of each row mirrored (MY), with lanes between mirrored slices
 through their inner edges. The top's global overflow of runs 24u to 26
 (1,222 in run 26) came from the global router's model of M7, which it
@@ -148,12 +147,11 @@ Closed:
 
 Open (each miss is listed in `signoff/pending` with its figure and cause):
 - Top detailed route: the first one on this floorplan (run 28) went from
-  31,129 violations after iteration 0 to 98 after iteration 5 and 7 on M6
-  (6 shorts, 1 spacing) from iteration 35 on. Those stood to iteration
-  57, and iteration 58 ran on one thread for 15 minutes without finishing,
-  so the run was stopped before it wrote a database, and where the seven
-  lie is not known. The router now stops after iteration 40 and writes its
-  markers. The top's ECO rounds are off until it routes clean, and its
+  31,129 violations after iteration 0 to 7 on M6 from iteration 35 on,
+  and was stopped in iteration 58, which ran on one thread for 15 minutes.
+  Capped at 40 iterations, the top of run 29 routed in 49 minutes to one
+  short on M6. Every one of these lies at a slice's inner edge, where a
+  top wire ends a few nanometres inside the slice's M6 obstruction. The top's ECO rounds are off until it routes clean, and its
   swap passes, which take the last picoseconds, until an ECO has run.
 - Top timing at global route (run 28): -146.8 ps setup and -130.8 ps hold,
   not extracted. The schedule word reaches the four slices from one
