@@ -72,5 +72,41 @@ beside ``sched[55]``. The abstract blocks M6 up to the slice edge itself,
 and the router left top wires a few nanometres inside it, which it then
 could not move. Run 29's one short is of the same kind.
 
-Not run, at the time of writing: finishing, extraction and ``signoff``
-of the top of run 29, and the checks on its netlists.
+The finishing stage ran without ECO or swap passes (the top skips both
+for now), and ``signoff run signoff/sf_core.toml --record -j 12`` judged the
+result in 23 minutes:
+
+    SIGNOFF FAIL sf_core (not signed off): 21 passed; failed: equiv, rtl,
+    levels; open: routing, drc, slack, clocks, electrical
+
+================  ======  ====================================================
+Check             State   Figure
+================  ======  ====================================================
+lvs               pass    no shorts, 0 of 76,397 nets open, the slices traced
+                          to their pins
+ir                pass    2.41 % on VSS, 1.74 % on VDD at the schedule table
+                          ``u_table0`` (share 2.5 %)
+routing           open    one short on M6 at ``u_slice2``'s inner edge
+drc               open    M4.W.3 at 3,605 places, M9.W.5 at 62 (the 8.0 um M9
+                          straps against a 2.0 um maximum width)
+slack             open    -174.3 ps setup at SS (190 endpoints), -153.8 ps
+                          hold at SS and -138.0 ps at FF (794 endpoints)
+clocks            open    port registers 108.5 ps from the mean at SS, clock
+                          slew 158.6 ps at TT
+electrical        open    588 pins over the slew limit at SS, worst 729 ps at
+                          the egress merge's inputs from the slices
+equiv             fail    16 slice ``scan_in`` pins, gated with ``scan_en`` in
+                          layout and not in the RTL
+rtl               fail    163 registers: synthesis recoded the AHB slave's
+                          phase register; and the slice ``scan_in`` pins
+levels            fail    only because its pending row had to go
+================  ======  ====================================================
+
+``make check-ir-sum`` adds the two levels at 0.63 V: VSS 20.14 mV,
+3.20 %, 1.24 mV over the 3 % limit; VDD 15.42 mV, 2.45 %. The pending rows
+for lvs and levels are removed, and rows for equiv, rtl and the IR sum are
+added.
+
+Not run: ECO and swap passes on the top, flat timing, clock levels, the
+scan shift, four-state and loop simulations on the final netlists, the
+pin trace and the bus plan check.

@@ -125,3 +125,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 28,sf_core,detailed route stopped in iteration 58 (7 to 14 violations on M6 from iteration 35; no database),,,,,7,,28_slice_signed_off_top_routed.rst
 29,sf_core,global route after the tree and hold repair (slew limit of 320 ps on every pin; views of 28; 12 threads),-0.210,-4.960,-0.152,0,,,29_top_slew_limit.rst
 29,sf_core,detailed route (40 iterations; 12 threads; 49 minutes; 23.2 GB),,,,,1,,29_top_slew_limit.rst
+29,sf_core,signoff (FAIL: equiv and rtl; open: routing drc slack clocks electrical; lvs and ir pass),-0.174,,-0.154,,1,,29_top_slew_limit.rst

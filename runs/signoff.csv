@@ -5,18 +5,18 @@ sf_core,bench_loop_cycles,14
 sf_core,bench_offered_load_pct,40
 sf_core,bench_window_end_ns,12145
 sf_core,bench_window_start_ns,1905
-sf_core,cell_area_um2,8425.26
-sf_core,core_area_um2,92280
-sf_core,die_area_um2,92765.2
+sf_core,cell_area_um2,10347.5
+sf_core,core_area_um2,95431.9
+sf_core,die_area_um2,95925.1
 sf_core,excepted_endpoints,0
 sf_core,exceptions,1
-sf_core,hold_slack_ns,-0.267124
+sf_core,hold_slack_ns,-0.153811
 sf_core,period_ns,1
-sf_core,power_mw,385.299
-sf_core,setup_slack_ns,-0.127524
-sf_core,synth_cells,48599
-sf_core,timed_endpoints,70632
-sf_core,wire_length_um,743805
+sf_core,power_mw,382.228
+sf_core,setup_slack_ns,-0.174305
+sf_core,synth_cells,48607
+sf_core,timed_endpoints,70856
+sf_core,wire_length_um,853965
 sf_slice,bench_accepted_load_pct,40.13
 sf_slice,bench_loop_cycles,14
 sf_slice,bench_offered_load_pct,40

@@ -20,8 +20,9 @@ every class (run 28, `SIGNOFF PASS sf_slice`), with +2.3 ps of setup at SS,
 +2.1 ps of hold at FF, port registers within 48.3 ps of their mean and a
 static IR drop of 0.462 %. The top is not: it routes globally without
 overflow after its tree, and in detail to one short on M6 at a slice
-edge (run 29). At global route it misses setup by 209.8 ps and hold by
-152.4 ps, and no ECO has run on it yet. The floorplan is two rows of two slices, the
+edge, and `signoff` passes its lvs and its IR drop (2.41 % on VSS) but
+fails it in timing (-174.3 ps setup, -153.8 ps hold, extracted, before
+any ECO), clocks, slew, drc, and two equivalence checks (run 29). The floorplan is two rows of two slices, the
 east one of each row mirrored (MY), with lanes between mirrored slices
 through their inner edges. The top's global overflow of runs 24u to 26
 (1,222 in run 26) came from the global router's model of M7, which it
@@ -55,11 +56,11 @@ every timing figure is an estimate.
 | Slice global route | no overflow | none after the tree, with no reserve on M6 and 0.15 on M4 and M5 (runs 24j, 25 and 26) | 44,992 |
 | Top global route | no overflow | none after the tree and hold repair, with M7 counted at its full tracks over the slices (runs 27 and 28); 1,222 with the router's halved M7 (run 26) | 18,003 |
 | Fabric clock, slice | 1.0 GHz at SS, hold at FF | +2.3 ps setup at SS, +2.1 ps hold at FF in func and shift, extracted, after the ECO and swap stages (run 28, `signoff`) | -214.0 ps setup, -13.3 ps hold at FF, extracted |
-| Fabric clock, top | 1.0 GHz at SS, hold at FF | -146.8 ps setup and -130.8 ps hold at global route after the tree and 4,766 hold buffers, not extracted (run 28); the worst paths are the schedule word to the slices, whose nets no repair has buffered, and scan links between clock branches | -127.5 ps setup, -267.1 ps hold, extracted |
+| Fabric clock, top | 1.0 GHz at SS, hold at FF | -174.3 ps setup at SS (190 endpoints) and -153.8 ps hold, extracted, no ECO (run 29, `signoff`): `ahb_hready` through hold buffers placed for later-clocked registers, and scan links across clock branches | -127.5 ps setup, -267.1 ps hold, extracted |
 | Flat timing over both levels | met at SS and FF, func and shift | not run | -246.1 ps setup, -333.7 ps hold at SS in func |
-| Slice and top routing, DRC, LVS | clean | slice clean in `signoff` (run 28); top not yet routed in detail | dirty (pending rows of run 19) |
-| Static IR drop | 3 % per rail (2.5 % top, 0.5 % slice) | slice 0.461 % on VDD, 0.462 % on VSS (run 28); top not run | slice 0.83 %, top 1.84 %, sum 2.97 % |
-| Clock slew, port register skew, pin slew and capacitance | 60 ps at TT, 50 ps, Liberty limits | slice: clock slew 52.7 ps, port registers within 44.6, 46.9 and 48.3 ps at SS, TT and FF, no pin over its slew or capacitance limit (run 28); top not measured | slice clock slew 74 ps; top 253.6 ps |
+| Slice and top routing, DRC, LVS | clean | slice clean in `signoff` (run 28); top: lvs clean, one M6 short at a slice edge, drc M4.W.3 at 3,605 places and M9.W.5 at 62 (its 8 um M9 straps) (run 29) | dirty (pending rows of run 19) |
+| Static IR drop | 3 % per rail (2.5 % top, 0.5 % slice) | slice 0.461 % on VDD, 0.462 % on VSS (run 28); top 1.74 % on VDD, 2.41 % on VSS (run 29); sum 3.20 % of 0.63 V on VSS, over by 1.24 mV (`make check-ir-sum`) | slice 0.83 %, top 1.84 %, sum 2.97 % |
+| Clock slew, port register skew, pin slew and capacitance | 60 ps at TT, 50 ps, Liberty limits | slice: clock slew 52.7 ps, port registers within 44.6, 46.9 and 48.3 ps at SS, TT and FF, no pin over its slew or capacitance limit (run 28); top: clock slew 158.6 ps, port registers 108.5 ps from the mean (159 of 2,496 over), 588 pins over the slew limit at SS (run 29) | slice clock slew 74 ps; top 253.6 ps |
 | Loop from dispatch to next decision | at most 16 cycles | 14 cycles on RTL | 14 on the final netlists |
 | Offered load at 40 % | at least 39.5 % | 40.00 % (bench, test=workload) | same RTL function |
 | Accepted over offered | at least 0.99 | 1.003 (40.13 / 40.00) | 1.003 |
@@ -86,8 +87,8 @@ and views on 12 threads, judged by `signoff run signoff/sf_slice.toml
 threads and built from its tree on 12 against the views of the slice of
 run 28; its detailed route of run 28 was stopped (commit 65ce54b records
 it). The top of commit 65ce54b, with the slew limit, was built as run 29
-up to its global route; its detailed route was still running when these
-figures were written. Those of the last column come from run 19,
+from synthesis on 12 threads and judged by `signoff run
+signoff/sf_core.toml --record -j 12`. Those of the last column come from run 19,
 built with the flow of commit 71af271.
 
 ## Closed and open
@@ -138,6 +139,9 @@ Closed:
   (runs 27 and 28), once M7 is counted at its full tracks over the slices,
   where the router had halved it for vias that cannot land there; the
   tree's inner nets on M5 to M7, the layers it was built for.
+- The top's lvs and static IR drop in `signoff` (run 29): lvs ran on this
+  machine and passed (no shorts, no opens of 76,397 nets), and the top's
+  drop is 2.41 % on VSS and 1.74 % on VDD, within its 2.5 % share.
 - The top's corridor demand measured against its tracks
   (`make report-corridors`, specification section 11.4).
 - The static `mirror` pin of the slice has two cycles, held by the mirror
@@ -168,15 +172,20 @@ Open (each miss is listed in `signoff/pending` with its figure and cause):
   it. The hold misses are scan links
   between clock branches of the egress merge and the queue control, which
   no ECO has repaired on a routed top yet.
-- Extraction and `signoff` of the top, flat timing, clock levels, the IR
-  sum, the scan shift, four-state and loop simulations on the final
-  netlists, the pin trace and the bus plan check on a routed top have not
-  been run. The bus plan check passed 11 of its 17 items on the slice of
+- Top sign-off (run 29): `signoff` fails the top in slack, clocks
+  (port registers 108.5 ps from their mean, clock slew 158.6 ps), slew
+  (588 pins, the nets from the slices' far egress pins to the egress
+  merge), drc (M4.W.3 at 3,605 places; M9.W.5 at 62, since the M9 straps
+  are 8 um wide against a 2 um maximum), equiv (the slices' `scan_in`
+  pins, gated with `scan_en` in layout rather than in the RTL) and rtl
+  (synthesis recoded the AHB slave's phase register), and passes the
+  other 21 checks, lvs and IR drop among them. The two levels' drops add
+  to 3.20 % of 0.63 V on VSS, 1.24 mV over the 3 % limit.
+- Flat timing, clock levels, the scan shift, four-state and loop
+  simulations on the final netlists, the pin trace and the bus plan check
+  on a routed top have not been run. The bus plan check passed 11 of its 17 items on the slice of
   run 24j and the top of run 24u: the slice lanes have M2 pieces where the
   plan gives M4 and M6, and the top's layer items need detailed wires.
-- The top's lvs could not run on this machine on the stacked floorplan (it
-  was killed at 49 GB, run 17). It stays a `tool:` row until it has been
-  tried on a clean layout of this floorplan.
 - A clean build of the slice repeats its global route, detailed route and
   ECO, which run 28 took over from run 26c; whether they come out the same
   on other thread counts, and whether the swap stage then closes the slice
