@@ -355,11 +355,11 @@ pins spread along its length, so the top is given 2.5 % and a slice 0.5 %
 measured drops.
 
 ============  ========  ==========  ================  ================================
-Level         Share     Of 0.63 V   Two-row (run 28)  Run 19, stacked
+Level         Share     Of 0.63 V   Runs 28, 29       Run 19, stacked
 ============  ========  ==========  ================  ================================
-``sf_core``   2.5 %     15.75 mV    not measured      1.84 % on VSS, 1.66 % on VDD
+``sf_core``   2.5 %     15.75 mV    2.41 % on VSS     1.84 % on VSS, 1.66 % on VDD
 ``sf_slice``  0.5 %     3.15 mV     0.462 % on VSS    0.83 % on VSS, 0.66 % on VDD
-Sum           3 %       18.9 mV     not measured      2.97 % on VSS, 2.57 % on VDD
+Sum           3 %       18.9 mV     3.20 % on VSS     2.97 % on VSS, 2.57 % on VDD
 ============  ========  ==========  ================  ================================
 
 The shares are the ``ir_drop_pct`` limits of ``signoff/sf_core.limits.toml``
@@ -428,16 +428,17 @@ function                      lock, design, bench, mutants and coverage pass at 
 global route                  none after the tree at either level (slice run 26, top runs 27
                               and 28)
 setup and hold                slice +2.3 ps at SS and +2.1 ps at FF in both modes, extracted
-                              (run 28); top -146.8 ps and -130.8 ps at global route, not
-                              extracted (run 28)
-routing, drc, lvs             slice clean (run 28). The top's detailed route was stopped in its
-                              58th iteration with 7 violations on M6 (run 28). The top's lvs was
-                              killed at 49 GB on the stacked top (run 17), and the pin trace
-                              stands in for it
+                              (run 28); top -174.3 ps setup and -153.8 ps hold, extracted,
+                              before any ECO (run 29)
+routing, drc, lvs             slice clean (run 28). Top: lvs passes, one M6 short at a slice
+                              edge, drc M4.W.3 at 3,605 places and M9.W.5 at 62 (run 29)
 clocks, electrical, ir        slice: port registers within 48.3 ps of their mean, clock slew
                               52.7 ps, pin slew, capacitance and IR drop (0.462 %) pass (run 28);
-                              top not measured
-flat timing, clock levels     not run on this floorplan, and no IR sum either
+                              top: port registers 108.5 ps from their mean, clock slew 158.6 ps,
+                              588 pins over the slew limit, IR drop 2.41 % within its share
+                              (run 29)
+flat timing, clock levels     not run on this floorplan. The IR sum is 3.20 % of 0.63 V on VSS,
+                              over the 3 % limit by 1.24 mV (runs 28 and 29)
 scan shift, four-state, loop  not run on the final netlists of this floorplan. The loop is 14
                               cycles on the RTL (``test=workload``)
 lanes, bus plan, pin trace    lanes pass on the placed top of run 26 (656 lane nets per row). The

@@ -1855,9 +1855,11 @@ swap stage closes the last picoseconds by cell flavors alone. With the M5
 grid of run 25 its static drop is 0.462 %. ``signoff`` passes the slice in
 every class (run 28). The top routes globally without overflow after its
 tree once M7 is counted at its full tracks over the slices (runs 27 and
-28, section 11.4). Its first detailed route came down to 7 violations on
-M6 and was stopped in iteration 58, before it wrote a database (run 28).
-The top has not been extracted or judged by ``signoff``. The scan shift,
-four-state and loop simulations on the final netlists, flat timing, the
-clock levels, the IR sum, the pin trace and the bus plan check on a routed
-top have not been run. The open items are listed in ``signoff/pending``.
+28, section 11.4), and in detail to one short on M6 at a slice edge
+(run 29). ``signoff`` passes the top's lvs and its IR drop (2.41 % on VSS)
+and fails its timing before any ECO (-174.3 ps setup, -153.8 ps hold),
+clocks, slew, drc and two equivalence checks (run 29). The two levels'
+drops add to 3.20 % of 0.63 V on VSS. The scan shift, four-state and loop
+simulations on the final netlists, flat timing, the clock levels, the pin
+trace and the bus plan check on a routed top have not been run. The open
+items are listed in ``signoff/pending``.
