@@ -318,8 +318,8 @@ M5       0.12 at 5.4, and 0.12 at 2.7 over each schedule table       0.12 at 2.7
 M6       0.16 at 5.4, none in the middle channel                     0.16 at 5.4, the supply pins
                                                                      (11 VDD, 11 VSS)
 M7       0.288 at 10.8                                               none
-M8       1.6 at 21.6                                                 none
-M9       8.0 at 21.6 with 2.8 between VDD and VSS, the supply pins   none
+M8       1.6 at 5.4                                                  none
+M9       1.7 at 5.4, the supply pins                                 none
 =======  ==========================================================  =================================
 
 The M6 straps of the top are removed between the slices, where they lay
@@ -332,13 +332,13 @@ top draws the slice current along the strap
 8.2 Feed Points
 ---------------
 
-The package bumps land on the M9 straps, at most two strap pitches
-(43.2 um) apart along each. The feed points are listed below
-(``signoff/sf_core_sources.toml``, written by ``make power-sources`` in run
-23).
+The package bumps stand in columns over the M9 straps, at most 43.2 um
+apart along each column, and an 8 um pad around each point covers at least
+one M9 strap of its rail. The feed points are listed below
+(``signoff/sf_core_sources.toml``, written by ``make power-sources``).
 
 ======  ==========  =====================================  ===================================
-Rail    Points      M9 straps (x, um)                      Points on each strap (y, um)
+Rail    Points      Bump columns (x, um)                   Points in each column (y, um)
 ======  ==========  =====================================  ===================================
 VDD     128         32, at 12.032 + 21.6 n up to 681.632   17.509, 52.007, 86.504, 121.000
 VSS     124         31, at 22.832 + 21.6 n up to 670.832   17.509, 52.007, 86.504, 121.000

@@ -1513,6 +1513,24 @@ its own nearest leaf. The schedule table's gate had driven 64 registers with
 the two changes narrowed the ungated registers from 635-885 ps to
 632-810 ps and the gated ones from 674-975 ps to 668-847 ps.
 
+The built tree of run 29 still left the registers 699 to 868 ps at SS on
+placement estimates, the leaves 100 ps apart and the gated registers one
+gate delay after their leaf's own registers, and sign-off read 108.5 ps of
+port skew and 58 clock pins over the 60 ps slew limit on the routed top.
+From run 30 on, a gate is also split when its registers span more than
+20 um (half perimeter). A dispatch gate of run 29 clocked 8 registers over
+86 um, from the south band to the row channel, with 158.6 ps of clock slew
+at TT. After the gates and SRAMs are hung, ``flow/sf_core/balance_cts.tcl``
+sets the registers' 90th percentile of arrival as the target and inserts
+BUFx2 cells, each counted as 25 ps, ahead of every branch whose latest
+register is early, from the root down, so that a branch shares the delay of
+the cells above it. The registers of a net that also drives a gate get cells
+of their own, the one next to them a BUFx8. The slice clock pins keep the
+macro tree as built. In run 30 three passes placed 1,916 cells and took the
+registers from 704-876 ps to 785-843 ps at SS on placement estimates. A
+target at the 99th percentile (run 30a) needed 2,476 cells, and hold repair
+after it inserted 16,309 buffers.
+
 The tree is built for the resistance of M5 (``set_wire_rc -clock -layer
 M5``), so its inner nets are routed on M5 to M7 and only the leaf nets
 reach down to M2. Routed from M2, as every net was up to run 27, the
@@ -1563,12 +1581,28 @@ grid in the bands and the west end. The M7 straps were 0.544 um up to run
 cell of M7 back at every pair. Between the slices, in the middle channel,
 the top's grid has no M6 straps, because there they lay across the tracks
 of the M6 lane pins, and the channel's rows are fed through its M5 straps.
-The drop of the narrower straps has not been measured. Feed points sit on M9
-at most 45 um apart on each rail. The M9 straps are 8.0 um wide with 2.8 um
-between a VDD and a VSS strap, and those of one rail stand 21.6 um apart.
-Each strap takes four feed points, 34.5 um apart along it, 128 on VDD and
-124 on VSS in all, which sign-off reads from ``signoff/sf_core_sources.toml``
-(written from the floorplan by ``make power-sources``, run 23).
+The drop of the narrower straps has not been measured. From run 30 on, M8
+and M9 are straps of 1.6 um and 1.7 um, a VDD and a VSS strap every 5.4 um
+on each layer, because the deck allows M9 no wider than 2 um (M9.W.5) and
+the 8.0 um straps of run 29 broke that rule at 62 places. The package bumps
+keep their places, in columns 21.6 um apart on each rail with those of VSS
+10.8 um east of those of VDD, and each column takes four feed points, 34.5 um
+apart along it, 128 on VDD and 124 on VSS in all. An 8 um pad around each
+point covers at least one M9 strap of its rail. Sign-off reads the points
+from ``signoff/sf_core_sources.toml``, which ``make power-sources`` writes
+from the floorplan.
+
+The grid change was judged on the placed top of run 29 with OpenROAD's own
+analysis, the same feed points and the flow's default activity. The table
+compares the worst drop of each grid.
+
+==========================================  ==========  ==========
+Grid                                        VSS         VDD
+==========================================  ==========  ==========
+M8 at 21.6 um, M9 straps of 8.0 um (run 29) 7.01 mV     7.02 mV
+M8 at 21.6 um, M9 straps of 1.7 um          7.40 mV     not run
+M8 and M9 straps at 5.4 um (run 30)         5.93 mV     6.88 mV
+==========================================  ==========  ==========
 
 The straps were 1.6 um wide up to run 16. Run 17 traced the top's drop of
 38 % to the slice views, which gave each supply pin as one shape 642 um long,
@@ -1649,9 +1683,13 @@ therefore drives each of its 21 ``scan_out`` ports through an AND with
 it, and carries the chain in shift. This covers the slices' chains too, since
 they leave the core through the same ports; the slices' own ``scan_out`` pins
 stay ungated inside the core. Each of the 16 ``scan_in`` ports that feed a
-slice passes an AND with ``scan_en`` beside the port as well (cells
-``scan_in_gate_<k>``). In ``func`` the slice pin then holds 0 and no path
-starts at the port, where run 23i had its worst setup of -256.6 ps.
+slice passes an AND with ``scan_en`` as well. In ``func`` the slice pin then
+holds 0 and no path starts at the port, where run 23i had its worst setup of
+-256.6 ps. Up to run 29 these gates were added in layout, and sign-off's
+equivalence checks found the slices' ``scan_in`` pins different from the
+synthesised netlist. From run 30 the gates stand in the RTL
+(``slice_scan_in`` in ``sf_core.sv``), and the flow only checks that no
+slice ``scan_in`` pin hangs on a port's net.
 
 Shift runs at 100 MHz in mode ``shift``. There ``scan_en`` is an ordinary
 input with its 4 ns budget, so its change at every scan mux and clock-gate

@@ -20,7 +20,7 @@ PHYS_TARGETS := check-phys check-phys-fails check-bus-plan check-bus-plan-fails
 $(PHYS_TARGETS): FLOW_THREADS = 4
 $(PHYS_TARGETS): FLOW_TIMEOUT = 30m
 
-.PHONY: checks-phys $(PHYS_TARGETS) check-ir-sum check-ir-sum-fails
+.PHONY: checks-phys $(PHYS_TARGETS) check-ir-sum check-ir-sum-fails check-scan-in-gate-fails
 checks-phys: check-phys check-lanes check-bus-plan check-ir-sum
 
 # ============================================================================
@@ -116,6 +116,46 @@ check-ir-sum-fails:
 	cd $(ROOT) && timeout 10m python3 scripts/ir_sum.py tests/cases/ir_core_report.json \
 	  tests/cases/ir_slice_error.json > $(PHYS_OUT)/ir_sum_missing.log 2>&1; test $$? -ne 0
 	grep '^FAIL IR drop over both levels: cannot add; sf_slice VDD' $(PHYS_OUT)/ir_sum_missing.log
+
+# ============================================================================
+# Top drc markers over the slices' SRAMs
+# ============================================================================
+
+# Stands in for the top's drc item rule/M4.W.3, which counts the slices'
+# SRAM-pin via enclosures as bare M4 because the slice GDS holds the SRAMs as
+# empty cells (specification section 15.5).
+NESTED_VIOLATIONS ?= $(BUILD)/signoff/sf_core/drc/violations.txt
+NESTED_GDS        ?= $(BUILD)/sf_core/final.gds
+NESTED_LEF        ?= $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
+
+.PHONY: check-nested-boxes check-nested-boxes-fails
+check-nested-boxes:
+	cd $(ROOT) && timeout 10m $(PYTHON_EXE) scripts/check_nested_boxes.py $(NESTED_VIOLATIONS) \
+	  $(NESTED_GDS) $(NESTED_LEF)
+
+# One marker in the north band, where no SRAM stands
+check-nested-boxes-fails:
+	@mkdir -p $(PHYS_OUT)
+	cat $(NESTED_VIOLATIONS) tests/cases/nested_boxes_marker.txt > $(PHYS_OUT)/nested_boxes_bad.txt
+	cd $(ROOT) && timeout 10m $(PYTHON_EXE) scripts/check_nested_boxes.py $(PHYS_OUT)/nested_boxes_bad.txt \
+	  $(NESTED_GDS) $(NESTED_LEF) > $(PHYS_OUT)/nested_boxes_fails.log 2>&1; test $$? -ne 0
+	grep '^FAIL nested boxes: 1 markers outside .*: M4.W.3 at (100.000, 135.000)$$' $(PHYS_OUT)/nested_boxes_fails.log
+
+# ============================================================================
+# Slice scan inputs behind their scan_en gates
+# ============================================================================
+
+# The placement step of the top stops when a slice scan_in pin hangs on its
+# port's net. A placed top must pass the check as it is, and stop once one pin
+# is moved onto the port.
+check-scan-in-gate-fails:
+	@mkdir -p $(PHYS_OUT)
+	CHECK_DB=$(PHYS_FAIL_DB) CHECK_SCRIPT=$(ROOT)/flow/sf_core/post_global_place.tcl \
+	  timeout 10m openroad -exit -no_init -threads 1 $(ROOT)/tests/cases/slice_scan_in_ungated.tcl \
+	  > $(PHYS_OUT)/scan_in_gate_fails.log 2>&1; test $$? -ne 0
+	grep -A1 '^undamaged:' $(PHYS_OUT)/scan_in_gate_fails.log | grep 'FLW-0989.*16 slice scan_in pins are gated'
+	grep '^\[ERROR FLW-0987\] u_slice0/scan_in\[0\] hangs on .* without the scan_en gate' \
+	  $(PHYS_OUT)/scan_in_gate_fails.log
 
 # ============================================================================
 # Pin trace of a routed level

@@ -12,7 +12,10 @@ FLOW_TIMEOUT ?= 4h
 # given on the command line of every flow call.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-orfs = timeout $(FLOW_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's steps of one call must run in order, so its make leaves the
+# jobserver of a 'make -j': under 'make -j2' the tree step's copy ran before
+# the tree was built, and the global route took the old tree (run 30).
+orfs = timeout $(FLOW_TIMEOUT) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/orfs \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS)) DONT_USE_CELLS='$(DONT_USE)' \
   SF_SLICE_VIEWS=$(BUILD)/sf_slice/$(2)
@@ -175,10 +178,10 @@ $(BUILD)/%/route.done: $(BUILD)/%/keys/detail $(BUILD)/%/grt.done
 # from the database of detailed routing. A round that stops on a pin without
 # access points has listed the pin and is run again, each time with one more
 # pin listed. Round 1 routes every signal net of the slice again. The top
-# runs no round until its detailed route ends clean: in run 28, 6 shorts and
-# a spacing violation on M6 stood from iteration 35 on, and a route of a
-# round's changes would run through the router's iterations again.
-eco_rounds = $(if $(filter sf_core,$(1)),,1 2)
+# runs round 2 alone, which routes only the nets that it changes and those
+# that the route's markers name, because routing every wire of the top again
+# takes 50 minutes and 23 GB.
+eco_rounds = $(if $(filter sf_core,$(1)),2,1 2)
 $(BUILD)/%/eco.done: $(BUILD)/%/keys/eco $(BUILD)/%/route.done
 	cp $(BUILD)/$*/route.odb $(call results,$*)/5_route.odb
 	rm -f $(call results,$*)/5_4_eco_blocked_pins_*.txt

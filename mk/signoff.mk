@@ -41,11 +41,13 @@ signoff-core:
 # timing reads the netlists and parasitics of the sign-off runs.
 own-checks:
 	status=0; \
-	$(MAKE) --no-print-directory -k check-floorplan check-floorplan-core check-sim checks-phys check-trace || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan check-floorplan-core check-sim checks-phys check-trace \
+	  check-nested-boxes || status=1; \
 	$(MAKE) --no-print-directory -k flat-timing check-clock-levels FLAT_FROM=signoff || status=1; \
 	exit $$status
 
 own-checks-fail:
 	$(MAKE) --no-print-directory -k check-floorplan-fails check-sim-fails check-phys-fails \
 	  check-lanes-fails check-bus-plan-fails check-ir-sum-fails flat-timing-fails \
-	  check-clock-levels-fails check-trace-fails check-place-fails
+	  check-clock-levels-fails check-trace-fails check-place-fails check-nested-boxes-fails \
+	  check-scan-in-gate-fails

@@ -72,6 +72,12 @@ module sf_core
   logic [SLICES-1:0][16*PORTS-1:0]     slice_out_data;
   logic [SLICES-1:0]                   lock_expired;
   logic [SLICES-1:0][3:0]              slice_scan_out;
+  // The slices' scan inputs pass an AND with scan_en. In func, where scan_en
+  // is 0, a slice's scan_in pin then holds 0 and no path starts at the west
+  // ports, up to 340 um away; in shift the chains pass. The gate stands in
+  // the RTL, so that the synthesised netlist and the layout hold it alike.
+  logic [SLICES-1:0][3:0]              slice_scan_in;
+  assign slice_scan_in = scan_in[20:5] & {16{scan_en}};
 
   logic                                slot_start;
   logic [3:0]                          slot_index;
@@ -331,7 +337,7 @@ module sf_core
     .lock_expired   (lock_expired[0]),
     .mirror         (1'b0),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[8:5]),
+    .scan_in        (slice_scan_in[0]),
     .scan_out       (slice_scan_out[0])
   );
 
@@ -389,7 +395,7 @@ module sf_core
     .lock_expired   (lock_expired[1]),
     .mirror         (1'b1),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[12:9]),
+    .scan_in        (slice_scan_in[1]),
     .scan_out       (slice_scan_out[1])
   );
 
@@ -447,7 +453,7 @@ module sf_core
     .lock_expired   (lock_expired[2]),
     .mirror         (1'b0),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[16:13]),
+    .scan_in        (slice_scan_in[2]),
     .scan_out       (slice_scan_out[2])
   );
 
@@ -505,7 +511,7 @@ module sf_core
     .lock_expired   (lock_expired[3]),
     .mirror         (1'b1),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[20:17]),
+    .scan_in        (slice_scan_in[3]),
     .scan_out       (slice_scan_out[3])
   );
 

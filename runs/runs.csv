@@ -126,3 +126,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 29,sf_core,global route after the tree and hold repair (slew limit of 320 ps on every pin; views of 28; 12 threads),-0.210,-4.960,-0.152,0,,,29_top_slew_limit.rst
 29,sf_core,detailed route (40 iterations; 12 threads; 49 minutes; 23.2 GB),,,,,1,,29_top_slew_limit.rst
 29,sf_core,signoff (FAIL: equiv and rtl; open: routing drc slack clocks electrical; lvs and ir pass),-0.174,,-0.154,,1,,29_top_slew_limit.rst
+30,sf_slice,"ECO, swap, finishing and views again (8 threads for the ECO, 12 for the rest); identical netlist, SPEF and views to 28",,,,,,,30_top_balanced_tree.rst
+30,sf_slice,signoff (PASS),0.002,,0.002,,0,,30_top_balanced_tree.rst
+30,sf_core,"global route after the balanced tree and hold repair (split gates, 1,916 delay cells; M8 and M9 at 5.4 um; 12 threads)",-0.166,-2.095,-0.082,0,,,30_top_balanced_tree.rst

@@ -190,6 +190,22 @@ if { $::env(SF_ECO_ROUND) == 1 } {
   utl::info FLW 965 "$unrouted more nets routed again."
 }
 
+# Nets of the route's last markers
+# Run 29's top route ended with a wire 91 nm inside a slice's M6 obstruction
+# at its inner edge, which the router's last iterations did not move. Every
+# signal net that a marker of the route names is routed again.
+set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set marked 0
+foreach name [lsort -unique [regexp -all -inline {net:\S+} [read $report]]] {
+  set net [$block findNet [string range $name 4 end]]
+  if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr marked
+  }
+}
+close $report
+utl::info FLW 968 "$marked nets of the route's markers routed again."
+
 global_route -end_incremental -allow_congestion
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1

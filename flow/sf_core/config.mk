@@ -46,7 +46,10 @@ export SYNTH_CANONICALIZE_TCL = $(LEVEL_DIR)/synth_canonicalize.tcl
 export CORNER             = WC
 export ASAP7_USE_VT       = LVT RVT SLVT
 export ADDER_MAP_FILE     =
-export SYNTH_ARGS         = -noabc
+# No FSM recoding: synthesis recoded the AHB slave's phase register into
+# new registers (u_ahb_regs.phase[4] and [5], three unnamed), and sign-off's
+# RTL comparison then found 163 registers' next states unproved (run 29).
+export SYNTH_ARGS         = -noabc -nofsm
 export ABC_AREA           = 0
 
 # ============================================================================
@@ -136,6 +139,16 @@ export HOLD_SLACK_MARGIN      = 15
 export CTS_CLUSTER_SIZE       = 6
 export CTS_CLUSTER_DIAMETER   = 15
 export SF_GATE_MAX_SINKS      = 8
+export SF_GATE_MAX_SPAN       = 20
+# Delay cells ahead of early branches, up to the registers' 90th percentile
+# (balance_cts.tcl). Up to the 99th, 2,476 cells took the registers from
+# 704-876 ps to 796-873 ps at SS on placement estimates, but the added
+# latency widened the derated spread, and hold repair took 16,309 buffers
+# (run 30a).
+export SF_CLOCK_DELAY_CELL      = BUFx2_ASAP7_75t_R
+export SF_CLOCK_LEAF_CELL       = BUFx8_ASAP7_75t_L
+export SF_CLOCK_DELAY_STEP      = 25
+export SF_CLOCK_TARGET_QUANTILE = 0.90
 # Hold is repaired after the tree, with the clock gates on the leaves
 export SF_CTS_HOLD_REPAIR     = 1
 

@@ -9,9 +9,6 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid and mesh
-# M9 carries the feed points and, at 0.4 ohm per square, set the top's drop:
-# with 1.6 um straps a tenth of its resistance took the worst drop from 5.2 %
-# to 1.9 %, and straps of 8.0 um took it to 2.6 %. M8 mattered little.
 # M7 is the only top signal layer over the slices, so its straps are 0.288 um
 # rather than 0.544 um. A pair then blocks two routing cells of M7 instead of
 # three, and still drops onto every M6 supply pin of a slice every 10.8 um, so
@@ -26,8 +23,14 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -off
 # M6 tracks in the bands, where M6 overflowed most (run 24u).
 add_pdn_stripe -grid core -layer M6 -width 0.160 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.288 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 8.0   -spacing 2.8   -pitch 21.6 -offset 0.8
+# M8 and M9 at a 5.4 um pitch
+# The deck allows M9 no wider than 2 um, so run 29's 8.0 um straps broke
+# M9.W.5. Straps of 1.7 um at 1.0 um spacing keep 85 % of that metal, and
+# M8 at the same pitch gives the west end's current more ways to the feed
+# points: on the placed top of run 29 the worst VSS drop fell by 15 % against
+# the old grid with the same feed points.
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.1   -pitch 5.4  -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.7   -spacing 1.0   -pitch 5.4  -offset 0.8
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -32,13 +32,13 @@ if { [llength $leaves] == 0 } {
 # A gate stands in for a leaf buffer of the register tree. The schedule
 # table's gate drove 64 registers and the AHB gates 32 to 40, and the routed
 # top read 1.249 ns of clock slew behind them (run 16). A gate with more
-# registers than SF_GATE_MAX_SINKS is cloned: each clone has the gate's
+# registers than SF_GATE_MAX_SINKS, or whose registers span more than
+# SF_GATE_MAX_SPAN (half perimeter), is cloned: each clone has the gate's
 # enables and clocks one group of nearby registers, found by halving the
-# group along its longer side.
-proc split_sinks { sinks max } {
-  if { [llength $sinks] <= $max } {
-    return [list $sinks]
-  }
+# group along its longer side. In run 29 a dispatch gate's 8 registers
+# spanned 86 um, from the south band to the row channel, and read 158.6 ps
+# of clock slew at TT against 60 ps.
+proc split_sinks { sinks max max_span } {
   set keyed {}
   foreach sink $sinks {
     lassign [$sink getAvgXY] found x y
@@ -46,12 +46,16 @@ proc split_sinks { sinks max } {
   }
   set xs [lsort -integer [lmap entry $keyed { lindex $entry 0 }]]
   set ys [lsort -integer [lmap entry $keyed { lindex $entry 1 }]]
+  set span [expr { [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] }]
+  if { [llength $sinks] <= $max && ($span <= $max_span || [llength $sinks] == 1) } {
+    return [list $sinks]
+  }
   set index [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1 }]
   set keyed [lsort -integer -index $index $keyed]
   set half [expr { [llength $keyed] / 2 }]
   set low  [lmap entry [lrange $keyed 0 [expr { $half - 1 }]] { lindex $entry 2 }]
   set high [lmap entry [lrange $keyed $half end] { lindex $entry 2 }]
-  return [concat [split_sinks $low $max] [split_sinks $high $max]]
+  return [concat [split_sinks $low $max $max_span] [split_sinks $high $max $max_span]]
 }
 
 proc place_at_middle { inst sinks } {
@@ -67,6 +71,7 @@ proc place_at_middle { inst sinks } {
 }
 
 set max_sinks $::env(SF_GATE_MAX_SINKS)
+set max_span [ord::microns_to_dbu $::env(SF_GATE_MAX_SPAN)]
 set clones {}
 foreach entry $::hung_clock_pins {
   set inst [[lindex $entry 0] getInst]
@@ -80,10 +85,10 @@ foreach entry $::hung_clock_pins {
       lappend sinks $iterm
     }
   }
-  if { [llength $sinks] <= $max_sinks } {
+  set groups [split_sinks $sinks $max_sinks $max_span]
+  if { [llength $groups] == 1 } {
     continue
   }
-  set groups [split_sinks $sinks $max_sinks]
   place_at_middle $inst [lindex $groups 0]
   set number 0
   foreach group [lrange $groups 1 end] {
@@ -133,6 +138,11 @@ foreach entry $::hung_clock_pins {
   utl::info FLW 934 "[$inst getName] clocked from [$net getName],\
     [format %.1f [ord::dbu_to_microns $best_distance]] um away."
 }
+
+# Branch delays
+source $::env(PROJECT_ROOT)/flow/sf_core/balance_cts.tcl
+set_propagated_clock [all_clocks]
+balance_clock
 
 # Port budgets against the built tree
 set ::clock_tree_built 1

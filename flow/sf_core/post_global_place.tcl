@@ -91,53 +91,49 @@ utl::info FLW 966 "Gated $gated scan_out ports with scan_en."
 # Scan inputs of the slices
 # The slices' scan_in pins stand up to about 340 um from the west ports, and
 # in func the port budget and the slices' own input budget left no time for
-# that wire (run 23i: -256.6 ps, from these pins alone). Each scan_in port
-# that feeds a slice goes through an AND with scan_en beside the port. In
-# func, where scan_en is 0, the slice pin then holds 0 and no path starts at
-# the port; in shift the gate passes the chain, timed at the shift clock.
-set gated_in 0
+# that wire (run 23i: -256.6 ps, from these pins alone). The RTL therefore
+# gates each with scan_en (sf_core.sv, slice_scan_in), so that in func the
+# slice pin holds 0 and no path starts at the port. Until run 29 the gates
+# were added here, and sign-off's equivalence checks then found the slices'
+# scan_in pins different from the synthesised netlist. This checks that no
+# slice scan_in pin hangs on a port's net, directly or behind a port buffer.
+set port_nets [dict create]
 foreach bterm [$block getBTerms] {
-  if { ![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index] } {
+  if { ![regexp {^scan_in\[\d+\]$} [$bterm getName]] || [$bterm getNet] == "NULL" } {
     continue
   }
   set port_net [$bterm getNet]
-  if { $port_net == "NULL" } {
-    utl::error FLW 986 "[$bterm getName] is not connected."
-  }
-  # The net that reaches the slice: behind the port buffer if there is one
-  set chain_net $port_net
+  dict set port_nets [$port_net getName] [$bterm getName]
   foreach iterm [$port_net getITerms] {
     if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
-      set chain_net [[[$iterm getInst] findITerm Y] getNet]
+      dict set port_nets [[[[$iterm getInst] findITerm Y] getNet] getName] [$bterm getName]
     }
   }
-  set slice_pins {}
-  set other_pins 0
-  foreach iterm [$chain_net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    if { [[[$iterm getInst] getMaster] getName] == "sf_slice" } {
-      lappend slice_pins $iterm
-    } else {
-      incr other_pins
-    }
-  }
-  if { [llength $slice_pins] == 0 } {
+}
+set slice_scan_pins 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "sf_slice" } {
     continue
   }
-  if { [llength $slice_pins] != 1 || $other_pins != 0 } {
-    utl::error FLW 987 "scan_in\[$index\] reaches [llength $slice_pins] slice pins and $other_pins other pins, expected one slice pin."
+  foreach iterm [$inst getITerms] {
+    if { ![string match {scan_in*} [[$iterm getMTerm] getName]] } {
+      continue
+    }
+    incr slice_scan_pins
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      utl::error FLW 986 "[$inst getName]/[[$iterm getMTerm] getName] is not connected."
+    }
+    if { [dict exists $port_nets [$net getName]] } {
+      utl::error FLW 987 "[$inst getName]/[[$iterm getMTerm] getName] hangs on\
+        [dict get $port_nets [$net getName]] without the scan_en gate of the RTL."
+    }
   }
-  set sink [lindex $slice_pins 0]
-  $sink disconnect
-  add_shift_gate $block $and_master scan_in $index $chain_net $enable_net $sink $bterm
-  incr gated_in
 }
-if { $gated_in != 16 } {
-  utl::error FLW 988 "Expected 16 scan_in ports that feed a slice, gated $gated_in."
+if { $slice_scan_pins != 16 } {
+  utl::error FLW 988 "Expected 16 slice scan_in pins, found $slice_scan_pins."
 }
-utl::info FLW 989 "Gated $gated_in slice scan_in ports with scan_en."
+utl::info FLW 989 "The $slice_scan_pins slice scan_in pins are gated in the RTL."
 global_connect
 
 # Fences
