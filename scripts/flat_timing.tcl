@@ -53,8 +53,18 @@ foreach {check side} {setup max hold min} {
 # Worst slack into and out of each slice, for the bad-input case that delays
 # one slice's clock: paths into that slice lose hold slack, paths out of it
 # gain it. These lines judge nothing.
+# A path counts only where a register of the slice captures or launches it.
+# The lanes that pass through a slice to its mate or the top keep their slack
+# when its clock moves, and would otherwise hide the shift.
+set registers [all_registers]
 foreach slice $slices {
-  foreach {direction sense} {input into output "out of"} {
+  set own {}
+  foreach cell $registers {
+    if { [string first "$slice/" [get_full_name $cell]] == 0 } {
+      lappend own $cell
+    }
+  }
+  foreach {direction sense ends} {input into -to output "out of" -from} {
     set pins {}
     foreach pin [get_pins -of_objects [get_cells $slice]] {
       if { [$pin port_name] ne "clk" && [get_property $pin direction] eq $direction } {
@@ -62,7 +72,7 @@ foreach slice $slices {
       }
     }
     foreach {check side} {setup max hold min} {
-      set path [find_timing_paths -path_delay $side -through $pins -group_path_count 1]
+      set path [find_timing_paths -path_delay $side -through $pins $ends $own -group_path_count 1]
       if { [llength $path] == 0 } {
         puts "INFO $check $sense $slice: no path"
       } else {
