@@ -17,7 +17,10 @@ phys_run = $(call orfs,sf_core) WORK_HOME=$(PHYS_OUT)/orfs run \
   RUN_SCRIPT=$(ROOT)/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) CHECK_DB=$(3) CHECK_SLICE_DB=$(4)
 
 PHYS_TARGETS := check-phys check-phys-fails check-bus-plan check-bus-plan-fails
+# The top's own thread count in flow.mk comes first in orfs, so it is set here
+# as well, or these sessions would take the 12 threads of its routing.
 $(PHYS_TARGETS): FLOW_THREADS = 4
+$(PHYS_TARGETS): FLOW_THREADS_sf_core = 4
 $(PHYS_TARGETS): FLOW_TIMEOUT = 30m
 
 .PHONY: checks-phys $(PHYS_TARGETS) check-ir-sum check-ir-sum-fails check-scan-in-gate-fails
