@@ -1898,6 +1898,12 @@ tree once M7 is counted at its full tracks over the slices (runs 27 and
 and fails its timing before any ECO (-174.3 ps setup, -153.8 ps hold),
 clocks, slew, drc and two equivalence checks (run 29). The two levels'
 drops add to 3.20 % of 0.63 V on VSS. The scan shift, four-state and loop
-simulations on the final netlists, flat timing, the clock levels, the pin
-trace and the bus plan check on a routed top have not been run. The open
-items are listed in ``signoff/pending``.
+simulations on the final netlists of runs 28 and 29 pass (loop 14 cycles),
+and so does the pin trace of the top; flat timing, the clock levels and
+the bus plan check fail there (``runs/29_own_checks.rst``). Run 30 moved
+the slices' scan gates into the RTL, synthesised the top without FSM
+recoding, replaced the wide M9 straps, balanced the top's tree and routed
+the top globally without overflow at -165.8 ps of setup and -81.9 ps of
+hold, and in detail to three shorts on M6 at the slices' inner edges.
+Sign-off has not judged run 30. The open items are listed in
+``signoff/pending``.

@@ -82,3 +82,28 @@ Worst hold                 -152.4 ps     -81.9 ps
 =========================  ============  ============
 
 .. image:: 30_top_grt.png
+
+Run 30c: detailed route
+-----------------------
+
+The detailed route ran its 40 iterations on 12 threads at up to 23.5 GB
+and ended with three shorts on M6, each a top wire a few nanometres inside
+a slice's M6 obstruction at an inner edge, as in runs 28 and 29::
+
+    violation type: Short
+        srcs: net:net23556 inst:u_slice1
+        bbox = (371.1120, 113.4720) - (371.1150, 113.5040) on Layer M6
+    violation type: Short
+        srcs: net:fwd_out_valid\[21\] inst:u_slice2
+        bbox = (361.3970, 15.1680) - (361.4180, 15.2000) on Layer M6
+    violation type: Short
+        srcs: net:fwd_out_src\[109\] inst:u_slice3
+        bbox = (371.1820, 18.8160) - (371.3070, 18.8480) on Layer M6
+
+The ECO round, which routes these three nets again with the nets that its
+repair changes, and the finishing stage were running when this record was
+written. Sign-off has not judged run 30, so the equivalence, drc, clock,
+slew and timing figures of the top are still those of run 29.
+``make check-nested-boxes`` was run on the drc markers of run 29 and passed
+(3,605 M4.W.3 markers, all over the 32 slice SRAMs), and failed with one
+marker added in the north band.

@@ -16,28 +16,31 @@ in `doc/interface.rst`, the buses across the slices in `doc/bus_plan.rst`,
 the review findings in `doc/design_review.rst`, and the integration notes in `doc/integration.rst`.
 
 **The design is not signed off.** The slice is: `signoff` passes it in
-every class (run 28, `SIGNOFF PASS sf_slice`), with +2.3 ps of setup at SS,
-+2.1 ps of hold at FF, port registers within 48.3 ps of their mean and a
-static IR drop of 0.462 %. The top is not: it routes globally without
-overflow after its tree, and in detail to one short on M6 at a slice
-edge, and `signoff` passes its lvs and its IR drop (2.41 % on VSS) but
-fails it in timing (-174.3 ps setup, -153.8 ps hold, extracted, before
-any ECO), clocks, slew, drc, and two equivalence checks (run 29). The floorplan is two rows of two slices, the
-east one of each row mirrored (MY), with lanes between mirrored slices
-through their inner edges. The top's global overflow of runs 24u to 26
-(1,222 in run 26) came from the global router's model of M7, which it
-halved over the slices for vias that cannot land there, not from a lack of
-tracks in the corridors (run 27, specification section 11.4). Every open
-item is listed in `signoff/pending`. The figures of run 19 below belong to
-the stacked floorplan, which was given up, and are kept for comparison
-only.
+every class (runs 28 and 30, `SIGNOFF PASS sf_slice`), with +2.3 ps of
+setup at SS, +2.1 ps of hold at FF, port registers within 48.3 ps of their
+mean and a static IR drop of 0.462 %. The top is not. Sign-off last judged
+it in run 29, where it passed lvs and its IR drop (2.41 % on VSS) and
+failed timing (-174.3 ps setup, -153.8 ps hold, extracted, before any
+ECO), clocks, slew, drc and two equivalence checks. Run 30 fixed the
+causes of the equivalence and M9 drc failures and balanced the top's
+clock tree; it routed globally without overflow at -165.8 ps of setup and
+-81.9 ps of hold (run 29: -209.8 and -152.4 ps) and in detail to three M6
+shorts at the slices' inner edges, and its ECO round and sign-off had not
+finished when these figures were written. The floorplan is two rows of two
+slices, the east one of each row mirrored (MY), with lanes between
+mirrored slices through their inner edges. Every open item is listed in
+`signoff/pending`. The figures of run 19 below belong to the stacked
+floorplan, which was given up, and are kept for comparison only.
 
 **RTL freeze.** The freeze of commit 5c5c041 ended with the RTL of the
 two-row floorplan (commit 1df6eb4), whose reasons are runs 18 and 19 and the
 review of the new plan. Run 22 changed the slice pins once more: the egress
 pieces of the far outputs no longer pass through the mirror. The freeze
-stood again once the slice routed globally without overflow (run 24j), and
-the RTL has not changed since.
+stood again once the slice routed globally without overflow (run 24j).
+Run 30 changed the top's RTL once, for sign-off's equivalence checks of
+run 29: the AND gates of the slices' `scan_in` pins with `scan_en`, which
+the flow had added in layout, stand in `sf_core.sv`. The slice's RTL has
+not changed.
 
 ## Targets and results
 
@@ -54,14 +57,14 @@ every timing figure is an estimate.
 | Top die area | at most 96,000 um2 | 692.55 x 138.51 um = 95,925 um2 (run 21) | 681.696 x 136.08 um |
 | Slice SRAM cuts | at most 60 % of the tracks | worst 50.3 % at SRAM 2 (run 24h) | not measured |
 | Slice global route | no overflow | none after the tree, with no reserve on M6 and 0.15 on M4 and M5 (runs 24j, 25 and 26) | 44,992 |
-| Top global route | no overflow | none after the tree and hold repair, with M7 counted at its full tracks over the slices (runs 27 and 28); 1,222 with the router's halved M7 (run 26) | 18,003 |
+| Top global route | no overflow | none after the tree and hold repair (runs 27 to 30); 1,222 with the router's halved M7 (run 26) | 18,003 |
 | Fabric clock, slice | 1.0 GHz at SS, hold at FF | +2.3 ps setup at SS, +2.1 ps hold at FF in func and shift, extracted, after the ECO and swap stages (run 28, `signoff`) | -214.0 ps setup, -13.3 ps hold at FF, extracted |
-| Fabric clock, top | 1.0 GHz at SS, hold at FF | -174.3 ps setup at SS (190 endpoints) and -153.8 ps hold, extracted, no ECO (run 29, `signoff`): `ahb_hready` through hold buffers placed for later-clocked registers, and scan links across clock branches | -127.5 ps setup, -267.1 ps hold, extracted |
-| Flat timing over both levels | met at SS and FF, func and shift | not run | -246.1 ps setup, -333.7 ps hold at SS in func |
-| Slice and top routing, DRC, LVS | clean | slice clean in `signoff` (run 28); top: lvs clean, one M6 short at a slice edge, drc M4.W.3 at 3,605 places and M9.W.5 at 62 (its 8 um M9 straps) (run 29) | dirty (pending rows of run 19) |
+| Fabric clock, top | 1.0 GHz at SS, hold at FF | -174.3 ps setup at SS (190 endpoints) and -153.8 ps hold, extracted, no ECO (run 29, `signoff`); at global route after the balanced tree -165.8 ps setup and -81.9 ps hold (run 30) | -127.5 ps setup, -267.1 ps hold, extracted |
+| Flat timing over both levels | met at SS and FF, func and shift | func SS setup -182.5 ps, hold -153.8 ps; func FF hold -138.0 ps (`make flat-timing` on runs 28 and 29) | -246.1 ps setup, -333.7 ps hold at SS in func |
+| Slice and top routing, DRC, LVS | clean | slice clean in `signoff` (runs 28 and 30); top: lvs clean, one M6 short, drc M4.W.3 at 3,605 places (all over the slices' SRAMs, a sign-off limit, `make check-nested-boxes`) and M9.W.5 at 62 (run 29); detailed route of run 30: 3 M6 shorts before its ECO round | dirty (pending rows of run 19) |
 | Static IR drop | 3 % per rail (2.5 % top, 0.5 % slice) | slice 0.461 % on VDD, 0.462 % on VSS (run 28); top 1.74 % on VDD, 2.41 % on VSS (run 29); sum 3.20 % of 0.63 V on VSS, over by 1.24 mV (`make check-ir-sum`) | slice 0.83 %, top 1.84 %, sum 2.97 % |
 | Clock slew, port register skew, pin slew and capacitance | 60 ps at TT, 50 ps, Liberty limits | slice: clock slew 52.7 ps, port registers within 44.6, 46.9 and 48.3 ps at SS, TT and FF, no pin over its slew or capacitance limit (run 28); top: clock slew 158.6 ps, port registers 108.5 ps from the mean (159 of 2,496 over), 588 pins over the slew limit at SS (run 29) | slice clock slew 74 ps; top 253.6 ps |
-| Loop from dispatch to next decision | at most 16 cycles | 14 cycles on RTL | 14 on the final netlists |
+| Loop from dispatch to next decision | at most 16 cycles | 14 cycles on RTL and on the final netlists of runs 28 and 29 (`make check-loop-netlist`) | 14 on the final netlists |
 | Offered load at 40 % | at least 39.5 % | 40.00 % (bench, test=workload) | same RTL function |
 | Accepted over offered | at least 0.99 | 1.003 (40.13 / 40.00) | 1.003 |
 | Order per input, output and priority | kept | kept in all ten runs | kept |
@@ -72,13 +75,12 @@ every timing figure is an estimate.
 | Top bands and row channel | at most 55 % | 53.8, 52.6 and 52.1 % at global placement; 60.7, 58.4 and 54.5 % after repair (run 23h) | north band 53.4 % |
 | Channel width at the top | at most 10 um | north band 6.606, row channel 8.448, south band 8.256, middle channel 9.624 um (run 21) | 4.32 um |
 | Lanes between mirrored slices (review R17) | swaps of two neighbouring tracks, no two outputs joined | 1,008 lane nets per row, each a swap of two neighbouring tracks (`make check-lanes`, run 21, egress pieces still lanes); 832 per row with the slice of run 22, not yet checked at the top | no lanes |
-| Scan shift through all 21 chains | every chain | not run on final netlists | passes, longest 2,389 flops |
+| Scan shift through all 21 chains | every chain | all 21 chains, 45,185 flops, longest 2,399, on the final netlists of runs 28 and 29 (`make check-scan-shift`) | passes, longest 2,389 flops |
 | Cells per slice, at the top | estimates 20,500 and 19,000 | 39,856 per slice after synthesis (run 20) | 38,052 and 48,605 |
 
 Function figures (bench, coverage, mutants) come from `signoff run` with the
-checks lock, design, bench, mutants and coverage on the RTL of this commit,
-which is that of commit 1df6eb4 with the far egress pieces leaving the
-slice at the middle channel. The slice's layout figures of the current
+checks lock, design, bench, mutants and coverage on the RTL of this commit
+(CI on commit c2c6457, which has the top's `scan_in` gates of run 30). The slice's layout figures of the current
 column come from run 28 with the flow of commit 9eb5f2c: its global route,
 detailed route and ECO were run in run 26 with the flow of commit 2b097dd
 (10 threads up to routing, 12 for the ECO), and its swap stage, finishing
@@ -88,7 +90,12 @@ threads and built from its tree on 12 against the views of the slice of
 run 28; its detailed route of run 28 was stopped (commit 65ce54b records
 it). The top of commit 65ce54b, with the slew limit, was built as run 29
 from synthesis on 12 threads and judged by `signoff run
-signoff/sf_core.toml --record -j 12`. Those of the last column come from run 19,
+signoff/sf_core.toml --record -j 12`. Run 30 rebuilt the top from synthesis
+with the flow of commit c2c6457 on 12 threads; the slice's stages after its
+detailed route were run again with the same result and judged again by
+`signoff run signoff/sf_slice.toml --record -j 4` (`SIGNOFF PASS`). The own
+checks on the final levels of runs 28 and 29 ran with the scripts of commit
+09e262d (`runs/29_own_checks.rst`). Those of the last column come from run 19,
 built with the flow of commit 71af271.
 
 ## Closed and open
@@ -146,50 +153,44 @@ Closed:
   (`make report-corridors`, specification section 11.4).
 - The static `mirror` pin of the slice has two cycles, held by the mirror
   bench, which fails on any change of the pin after reset. The slices'
-  `scan_in` ports are gated with `scan_en` at the top, so no func path
-  starts there.
+  `scan_in` pins are gated with `scan_en` in the top's RTL (run 30), so no
+  func path starts at the ports, and the placement step stops if a slice
+  `scan_in` pin hangs on its port (`make check-scan-in-gate-fails`).
+- Scan shift through all 21 chains, four-state outputs after reset, the
+  loop (14 cycles) on the final netlists and the pin trace of the top, on
+  the final levels of runs 28 and 29 (`runs/29_own_checks.rst`).
 
 Open (each miss is listed in `signoff/pending` with its figure and cause):
-- Top detailed route: the first one on this floorplan (run 28) went from
-  31,129 violations after iteration 0 to 7 on M6 from iteration 35 on,
-  and was stopped in iteration 58, which ran on one thread for 15 minutes.
-  Capped at 40 iterations, the top of run 29 routed in 49 minutes to one
-  short on M6. Every one of these lies at a slice's inner edge, where a
-  top wire ends a few nanometres inside the slice's M6 obstruction. The top's ECO rounds are off until it routes clean, and its
-  swap passes, which take the last picoseconds, until an ECO has run.
-- Top timing at global route (run 28): -146.8 ps setup and -130.8 ps hold,
-  not extracted. The schedule word reaches the four slices from one
-  inverter per bit over about 600 um with 1.8 ns of slew, because the slice
-  models give their input pins no slew limit and no repair saw a
-  violation. The top's constraints now set the library's 320 ps on every
-  pin. Built with it from synthesis (run 29), the top again routes
-  globally without overflow, and the schedule word's worst path improved
-  to -88.9 ps, but the worst setup path is now `ahb_hready` to the AHB
-  registers at -209.8 ps, and hold misses by 152.4 ps, both at global
-  route (run 29). The AHB path carries seven hold buffers that the hold
-  repair after the tree put partly on the input's trunk for its
-  later-clocked registers, so the spread of the AHB registers' clocks sets
-  it. The hold misses are scan links
-  between clock branches of the egress merge and the queue control, which
-  no ECO has repaired on a routed top yet.
-- Top sign-off (run 29): `signoff` fails the top in slack, clocks
-  (port registers 108.5 ps from their mean, clock slew 158.6 ps), slew
-  (588 pins, the nets from the slices' far egress pins to the egress
-  merge), drc (M4.W.3 at 3,605 places; M9.W.5 at 62, since the M9 straps
-  are 8 um wide against a 2 um maximum), equiv (the slices' `scan_in`
-  pins, gated with `scan_en` in layout rather than in the RTL) and rtl
-  (synthesis recoded the AHB slave's phase register), and passes the
-  other 21 checks, lvs and IR drop among them. The two levels' drops add
-  to 3.20 % of 0.63 V on VSS, 1.24 mV over the 3 % limit.
-- Flat timing, clock levels, the scan shift, four-state and loop
-  simulations on the final netlists, the pin trace and the bus plan check
-  on a routed top have not been run. The bus plan check passed 11 of its 17 items on the slice of
-  run 24j and the top of run 24u: the slice lanes have M2 pieces where the
-  plan gives M4 and M6, and the top's layer items need detailed wires.
-- A clean build of the slice repeats its global route, detailed route and
-  ECO, which run 28 took over from run 26c; whether they come out the same
-  on other thread counts, and whether the swap stage then closes the slice
-  again, has not been checked.
+- Top detailed route: capped at 40 iterations it ends with one (run 29)
+  to three (run 30) shorts on M6, each a top wire a few nanometres inside
+  a slice's M6 obstruction at an inner edge. From run 30 the top runs one
+  ECO round, which also routes the marked nets again; its result had not
+  been judged when this was written.
+- Top sign-off (run 29): `signoff` fails the top in slack (-174.3 ps
+  setup, `ahb_hready` through hold buffers; -153.8 ps hold, scan links
+  across clock branches), clocks (port registers 108.5 ps from their mean,
+  clock slew 158.6 ps), slew (588 pins, the nets from the slices' far
+  egress pins to the egress merge), drc, equiv and rtl, and passes the
+  other 21 checks, lvs and IR drop among them. Run 30 addresses the causes
+  (scan gates in the RTL, no FSM recoding, M9 straps of 1.7 um, clock
+  gates split by span, a balanced tree, one ECO round), but sign-off has
+  not judged it.
+- drc M4.W.3 at the top is a limit of sign-off (a `tool:` row): it draws
+  the pins of black boxes only where the top's own netlist places them,
+  not those of the SRAMs inside the slice GDS, so the slice's SRAM-pin via
+  enclosures read as bare M4. `make check-nested-boxes` stands in: all
+  3,605 markers of run 29 lie over the 32 slice SRAMs.
+- IR drop: the two levels' drops add to 3.20 % of 0.63 V on VSS, 1.24 mV
+  over the 3 % limit (runs 28 and 29). The grid of run 30 dropped 15 %
+  less on VSS on run 29's placement, with the flow's own analysis.
+- Flat timing (func SS setup -182.5 ps, hold -153.8 ps), the clock levels
+  (top insertion 994.2 ps against 750, port registers 127.3 ps against
+  30) and the bus plan check (13 of 17 items: lanes off their layers in
+  the slice and the middle channel, column buses on M7 outside their
+  column) fail on the final levels of runs 28 and 29. The expected lines
+  of `check-bus-plan-fails` partly also appear on the undamaged top.
+- Cell estimates, top band utilization after repair and the lane check of
+  the top with the slice of run 22 are listed in `signoff/pending`.
 
 ## Tools and commands
 
@@ -208,6 +209,8 @@ OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and, for
 | `make final-slice`, `make final-core` | one level to GDS; `make cts-slice`, `grt-slice`, `route-slice`, `eco-slice` and the `-core` forms stop earlier. The ECO stage repairs timing on the routed database with extracted parasitics and routes the changed nets again |
 | `make own-checks` | floorplan, scan shift, four-state, loop on the netlists, SLVT, utilization, channels, bus plan, IR sum, flat timing, clock levels and the top's pin trace |
 | `make handoff` | both levels to GDS where out of date, then the hand-off views of each level in `build/handoff/` with `manifest.json`; `make handoff-fails` shows the manifest step refusing a copy with a view removed or emptied |
+| `make check-nested-boxes` | the top's drc markers of rule M4.W.3 from the last sign-off run must all lie over the slices' SRAMs; `make check-nested-boxes-fails` adds one marker in the north band |
+| `make check-scan-in-gate-fails` | the placement step's check that no slice `scan_in` pin hangs on its port, passing on a placed top and stopping once one pin is moved onto the port |
 | `make check-trace` | the pin trace of a routed level (`TRACE_LEVEL`, default `sf_core`), which stands in for the top's lvs |
 | `make check-floorplan`, `make check-floorplan-core` | the floorplan check on the globally placed slice or top; the `-fails` forms show it rejecting its bad inputs |
 | `make check-lanes` | the lane check of the placed top (review R17); `make check-lanes-fails` shows it rejecting its bad input |
