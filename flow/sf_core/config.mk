@@ -151,6 +151,12 @@ export SF_CLOCK_DELAY_STEP      = 25
 export SF_CLOCK_TARGET_QUANTILE = 0.90
 # Hold is repaired after the tree, with the clock gates on the leaves
 export SF_CTS_HOLD_REPAIR     = 1
+# Up to 30 % of the instances as repair buffers (the resizer's limit is 20 %,
+# at which run 30's shift pass stopped)
+export SF_HOLD_MAX_BUFFER_PERCENT = 30
+# Nets longer than this are buffered along their wire after the tree: the far
+# egress nets of up to 183 um read 729 ps of slew once routed (run 29)
+export SF_MAX_WIRE_LENGTH     = 100
 
 # ============================================================================
 # Routing

@@ -159,6 +159,19 @@ set_max_fanout 24 [current_design]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
 
+# Long nets
+# A slice's far egress pieces leave it at the middle channel and reach the
+# egress merge in the south band over up to 183 um of wire, driven only by
+# the slice's output. Placement estimates put their D pins at the slew limit,
+# so no repair buffered them; routed, they read up to 729 ps of slew at SS
+# (run 29, 588 pins over the limit of 320 ps), and the slow edge raised the
+# flops' hold time, so that 531 of them missed hold after the tree (run 30).
+# Every net longer than SF_MAX_WIRE_LENGTH is buffered along its wire.
+if { [env_var_exists_and_non_empty SF_MAX_WIRE_LENGTH] } {
+  estimate_parasitics -placement
+  repair_design -max_wire_length $::env(SF_MAX_WIRE_LENGTH) -verbose
+}
+
 # Timing repair skipped by the stock step
 # The top's registers spread over about 200 ps after the tree, and hold repair
 # reached the resizer's buffer limit (RSZ-0060) in the second pass, with
@@ -167,7 +180,13 @@ set_case_analysis 0 [get_ports scan_en]
 # therefore left to a balanced tree (SF_CTS_HOLD_REPAIR = 0 repairs setup
 # only); where hold repair runs and reaches the limit, the buffers it
 # inserted stay, the stop is reported, and the flow goes on.
+# The limit is SF_HOLD_MAX_BUFFER_PERCENT of the instances where it is set
+# (the resizer's own is 20 %): in run 30 the shift pass stopped at the stock
+# limit, and shift hold is judged at sign-off like func hold.
 proc repair_within_limit { args } {
+  if { [env_var_exists_and_non_empty SF_HOLD_MAX_BUFFER_PERCENT] } {
+    lappend args -max_buffer_percent $::env(SF_HOLD_MAX_BUFFER_PERCENT)
+  }
   if { [catch { repair_timing_helper {*}$args } message] } {
     if { ![string match *RSZ-0060* $message] } {
       error $message
