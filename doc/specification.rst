@@ -1473,6 +1473,18 @@ script therefore doubles M7 and halves it again outside the slices
 (``SF_GRT_BLOCK_LAYER``). With that, the top's global route after the tree
 has no overflow (run 27), and the corridors carry the 22-bit far pieces.
 
+The far pieces are driven only by the slice's output cells, over up to
+183 um from the middle channel to the egress merge in the south band.
+Placement estimates put their flops' ``D`` pins at the slew limit, so no
+repair buffered them, and once routed they read up to 729 ps of slew at SS
+(run 29); the slow edge also raised the flops' hold time. Buffering every
+net longer than 100 um after the tree (``SF_MAX_WIRE_LENGTH``, 698 buffers
+in 662 nets, 199 of them far pieces) cured their hold on placement
+estimates, but the buffers were legalized up to 31 um off their wires, the
+nets that reach them crossed the slices, and the global route overflowed
+by 151 and lost 64 ps of setup and 82 ps of hold (run 31). The setting is
+left unset, and the ECO round repairs their slew on the routed wires.
+
 12 Clocking
 ===========
 

@@ -131,3 +131,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 30,sf_core,"global route after the balanced tree and hold repair (split gates, 1,916 delay cells; M8 and M9 at 5.4 um; 12 threads)",-0.166,-2.095,-0.082,0,,,30_top_balanced_tree.rst
 29,both,"own checks on the final levels of 28 and 29 (scan shift, four-state, loop 14 cycles, trace pass; flat timing, clock levels, bus plan fail)",-0.183,-19.973,-0.154,,,,29_own_checks.rst
 30,sf_core,detailed route (40 iterations; 12 threads; 23.5 GB),,,,,3,,30_top_balanced_tree.rst
+31,sf_slice,"rebuilt from synthesis on a new machine (10 threads); global route, detailed route, ECO and swaps repeat runs 26 and 28",0.002,0.0,0.002,0,0,,31_rebuild_long_nets.rst
+31,sf_slice,signoff (PASS; figures as run 28),0.0023,,0.0021,,0,,31_rebuild_long_nets.rst
+31,sf_core,"global route after the tree with nets over 100 um buffered and 30 % hold buffers (12 threads); stopped",-0.230,-13.079,-0.164,151,,,31_rebuild_long_nets.rst

@@ -151,12 +151,17 @@ export SF_CLOCK_DELAY_STEP      = 25
 export SF_CLOCK_TARGET_QUANTILE = 0.90
 # Hold is repaired after the tree, with the clock gates on the leaves
 export SF_CTS_HOLD_REPAIR     = 1
-# Up to 30 % of the instances as repair buffers (the resizer's limit is 20 %,
-# at which run 30's shift pass stopped)
-export SF_HOLD_MAX_BUFFER_PERCENT = 30
-# Nets longer than this are buffered along their wire after the tree: the far
-# egress nets of up to 183 um read 729 ps of slew once routed (run 29)
-export SF_MAX_WIRE_LENGTH     = 100
+# Run 31 buffered every net over 100 um after the tree (SF_MAX_WIRE_LENGTH,
+# 698 buffers in 662 nets) and let hold repair use 30 % of the instances
+# (SF_HOLD_MAX_BUFFER_PERCENT, 3,163 more buffers in the shift pass). On
+# placement estimates hold came to -24.1 ps at 47 endpoints, but the global
+# route overflowed by 151 in routing cells over the slices, clock delay nets
+# among the detoured ones, and read -229.8 ps setup and -164.0 ps hold
+# against run 30's -165.8 and -81.9 on the same placement. Both are left
+# unset, and the far egress nets' slew is left to the ECO round, which
+# repairs slew on the routed wires.
+export SF_HOLD_MAX_BUFFER_PERCENT =
+export SF_MAX_WIRE_LENGTH     =
 
 # ============================================================================
 # Routing
