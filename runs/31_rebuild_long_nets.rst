@@ -88,3 +88,49 @@ while the 5 % early derate brings the capture clock of the earliest AHB
 register to 707.5 ps; three hold buffers on the input's trunk, placed for
 its later-clocked registers, add 130 ps to every branch. The input leaves
 the path about 300 ps, and it took 392.
+
+Top, run 32: run 30's tree again, detailed route and ECO round
+--------------------------------------------------------------
+
+With both settings unset, ``make final-core`` on 12 threads (flow of
+commit a1561a2) rebuilt run 30's top from its tree. It repeated run 30c
+exactly: the same clock balance, 12,663 hold buffers in the first pass and
+the shift pass stopped at the resizer's buffer limit (RSZ-0060), and a
+global route with no overflow at -165.81 ps setup, -2,095 ps TNS and
+-81.93 ps hold.
+
+The detailed route ran its 40 iterations in 51 minutes at a peak of
+25.1 GB and ended with the same three M6 shorts as run 30, at the same
+coordinates::
+
+    violation type: Short
+        srcs: net:net23556 inst:u_slice1
+        bbox = (371.1120, 113.4720) - (371.1150, 113.5040) on Layer M6
+    violation type: Short
+        srcs: net:fwd_out_valid\[21\] inst:u_slice2
+        bbox = (361.3970, 15.1680) - (361.4180, 15.2000) on Layer M6
+    violation type: Short
+        srcs: net:fwd_out_src\[109\] inst:u_slice3
+        bbox = (371.1820, 18.8160) - (371.3070, 18.8480) on Layer M6
+
+Read against the slice's abstract, the second lies 21 nm and the third
+125 nm past the inner end of the M6 pins ``fwd_out_valid[5]`` and
+``fwd_out_src[13]``, which are 70 nm deep; the first is a 3 nm piece of
+M6 at the height of the 84 nm deep M4 pin ``far_wr_data[14]``, where the
+slice has no M6 pin. The likely cause, not yet shown, is that the pins
+are too short for the router's via pads and line ends. In the slice's GDS,
+912 of its 921 inner-edge pins have no other shape on their track within
+0.3 um of the edge; the other nine have one from 0.2 um on. That leaves
+room for pins of 0.15 um, or for an abstract that opens the pin tracks to
+that depth.
+
+.. image:: 32_top_routed.png
+
+Extracted after the detailed route, before the ECO, the top read -236.9 ps
+setup, -5,971 ps TNS and -96.3 ps hold. The ECO round then buffered 293
+nets for slew (321 buffers), enlarged 42 clock buffers over 75 ps of clock
+slew, resized 185 cells for setup (149 endpoints) and inserted 4,093 hold
+buffers for 3,341 endpoints (RSZ-0064: not all within margin), 11,986
+cells and 22,720 nets in all. Its marker step reported no net routed
+again; whether the three marked nets were already among the changed nets
+was not checked.

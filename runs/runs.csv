@@ -134,3 +134,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 31,sf_slice,"rebuilt from synthesis on a new machine (10 threads); global route, detailed route, ECO and swaps repeat runs 26 and 28",0.002,0.0,0.002,0,0,,31_rebuild_long_nets.rst
 31,sf_slice,signoff (PASS; figures as run 28),0.0023,,0.0021,,0,,31_rebuild_long_nets.rst
 31,sf_core,"global route after the tree with nets over 100 um buffered and 30 % hold buffers (12 threads); stopped",-0.230,-13.079,-0.164,151,,,31_rebuild_long_nets.rst
+32,sf_core,"global route after run 30's tree again (12 threads); repeats run 30c",-0.166,-2.095,-0.082,0,,,31_rebuild_long_nets.rst
+32,sf_core,"detailed route (40 iterations; 12 threads; 51 minutes; 25.1 GB); the same 3 M6 shorts as run 30; extracted: setup -236.9 ps, hold -96.3 ps",-0.237,-5.971,-0.096,,3,,31_rebuild_long_nets.rst

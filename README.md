@@ -16,17 +16,24 @@ in `doc/interface.rst`, the buses across the slices in `doc/bus_plan.rst`,
 the review findings in `doc/design_review.rst`, and the integration notes in `doc/integration.rst`.
 
 **The design is not signed off.** The slice is: `signoff` passes it in
-every class (runs 28 and 30, `SIGNOFF PASS sf_slice`), with +2.3 ps of
+every class (runs 28, 30 and 31, `SIGNOFF PASS sf_slice`), with +2.3 ps of
 setup at SS, +2.1 ps of hold at FF, port registers within 48.3 ps of their
-mean and a static IR drop of 0.462 %. The top is not. Sign-off last judged
+mean and a static IR drop of 0.462 %; run 31 rebuilt it from synthesis on
+a new machine with the same figures. The top is not. Sign-off last judged
 it in run 29, where it passed lvs and its IR drop (2.41 % on VSS) and
 failed timing (-174.3 ps setup, -153.8 ps hold, extracted, before any
 ECO), clocks, slew, drc and two equivalence checks. Run 30 fixed the
 causes of the equivalence and M9 drc failures and balanced the top's
 clock tree; it routed globally without overflow at -165.8 ps of setup and
 -81.9 ps of hold (run 29: -209.8 and -152.4 ps) and in detail to three M6
-shorts at the slices' inner edges, and its ECO round and sign-off had not
-finished when these figures were written. The floorplan is two rows of two
+shorts at the slices' inner edges. Run 31 tried buffering every net over
+100 um after the tree and overflowed at global route (151, -229.8 ps
+setup, -164.0 ps hold), so run 32 builds run 30's top again (the same
+global route to the picosecond) for its detailed route, ECO round and
+sign-off. Run 32 ended its detailed route with the same three shorts;
+extracted, it read -236.9 ps of setup and -96.3 ps of hold before its
+ECO round, which was still routing when these figures were written, so
+sign-off has still not judged the top after run 29. The floorplan is two rows of two
 slices, the east one of each row mirrored (MY), with lanes between
 mirrored slices through their inner edges. Every open item is listed in
 `signoff/pending`. The figures of run 19 below belong to the stacked
@@ -57,11 +64,11 @@ every timing figure is an estimate.
 | Top die area | at most 96,000 um2 | 692.55 x 138.51 um = 95,925 um2 (run 21) | 681.696 x 136.08 um |
 | Slice SRAM cuts | at most 60 % of the tracks | worst 50.3 % at SRAM 2 (run 24h) | not measured |
 | Slice global route | no overflow | none after the tree, with no reserve on M6 and 0.15 on M4 and M5 (runs 24j, 25 and 26) | 44,992 |
-| Top global route | no overflow | none after the tree and hold repair (runs 27 to 30); 1,222 with the router's halved M7 (run 26) | 18,003 |
-| Fabric clock, slice | 1.0 GHz at SS, hold at FF | +2.3 ps setup at SS, +2.1 ps hold at FF in func and shift, extracted, after the ECO and swap stages (run 28, `signoff`) | -214.0 ps setup, -13.3 ps hold at FF, extracted |
+| Top global route | no overflow | none after the tree and hold repair (runs 27 to 30 and 32); 151 with every net over 100 um buffered (run 31); 1,222 with the router's halved M7 (run 26) | 18,003 |
+| Fabric clock, slice | 1.0 GHz at SS, hold at FF | +2.3 ps setup at SS, +2.1 ps hold at FF in func and shift, extracted, after the ECO and swap stages (run 28, `signoff`; repeated from synthesis in run 31) | -214.0 ps setup, -13.3 ps hold at FF, extracted |
 | Fabric clock, top | 1.0 GHz at SS, hold at FF | -174.3 ps setup at SS (190 endpoints) and -153.8 ps hold, extracted, no ECO (run 29, `signoff`); at global route after the balanced tree -165.8 ps setup and -81.9 ps hold (run 30) | -127.5 ps setup, -267.1 ps hold, extracted |
 | Flat timing over both levels | met at SS and FF, func and shift | func SS setup -182.5 ps, hold -153.8 ps; func FF hold -138.0 ps (`make flat-timing` on runs 28 and 29) | -246.1 ps setup, -333.7 ps hold at SS in func |
-| Slice and top routing, DRC, LVS | clean | slice clean in `signoff` (runs 28 and 30); top: lvs clean, one M6 short, drc M4.W.3 at 3,605 places (all over the slices' SRAMs, a sign-off limit, `make check-nested-boxes`) and M9.W.5 at 62 (run 29); detailed route of run 30: 3 M6 shorts before its ECO round | dirty (pending rows of run 19) |
+| Slice and top routing, DRC, LVS | clean | slice clean in `signoff` (runs 28, 30 and 31); top: lvs clean, one M6 short, drc M4.W.3 at 3,605 places (all over the slices' SRAMs, a sign-off limit, `make check-nested-boxes`) and M9.W.5 at 62 (run 29); detailed route of run 30: 3 M6 shorts before its ECO round | dirty (pending rows of run 19) |
 | Static IR drop | 3 % per rail (2.5 % top, 0.5 % slice) | slice 0.461 % on VDD, 0.462 % on VSS (run 28); top 1.74 % on VDD, 2.41 % on VSS (run 29); sum 3.20 % of 0.63 V on VSS, over by 1.24 mV (`make check-ir-sum`) | slice 0.83 %, top 1.84 %, sum 2.97 % |
 | Clock slew, port register skew, pin slew and capacitance | 60 ps at TT, 50 ps, Liberty limits | slice: clock slew 52.7 ps, port registers within 44.6, 46.9 and 48.3 ps at SS, TT and FF, no pin over its slew or capacitance limit (run 28); top: clock slew 158.6 ps, port registers 108.5 ps from the mean (159 of 2,496 over), 588 pins over the slew limit at SS (run 29) | slice clock slew 74 ps; top 253.6 ps |
 | Loop from dispatch to next decision | at most 16 cycles | 14 cycles on RTL and on the final netlists of runs 28 and 29 (`make check-loop-netlist`) | 14 on the final netlists |
@@ -80,7 +87,7 @@ every timing figure is an estimate.
 
 Function figures (bench, coverage, mutants) come from `signoff run` with the
 checks lock, design, bench, mutants and coverage on the RTL of this commit
-(CI on commit c2c6457, which has the top's `scan_in` gates of run 30). The slice's layout figures of the current
+(CI on commits c2c6457, 520adec and a1561a2; the RTL has not changed since c2c6457). The slice's layout figures of the current
 column come from run 28 with the flow of commit 9eb5f2c: its global route,
 detailed route and ECO were run in run 26 with the flow of commit 2b097dd
 (10 threads up to routing, 12 for the ECO), and its swap stage, finishing
@@ -95,7 +102,12 @@ with the flow of commit c2c6457 on 12 threads; the slice's stages after its
 detailed route were run again with the same result and judged again by
 `signoff run signoff/sf_slice.toml --record -j 4` (`SIGNOFF PASS`). The own
 checks on the final levels of runs 28 and 29 ran with the scripts of commit
-09e262d (`runs/29_own_checks.rst`). Those of the last column come from run 19,
+09e262d (`runs/29_own_checks.rst`). On a new machine, run 31 rebuilt the
+slice from synthesis with the flow of commit 520adec on 10 threads, and
+`signoff run signoff/sf_slice.toml --record -j 3` passed it with the
+figures of run 28; the top was placed on 5 threads beside it and built
+from its tree on 12 (runs 31 and 32, flow of commit a1561a2 for run 32,
+`runs/31_rebuild_long_nets.rst`). Those of the last column come from run 19,
 built with the flow of commit 71af271.
 
 ## Closed and open
@@ -162,10 +174,12 @@ Closed:
 
 Open (each miss is listed in `signoff/pending` with its figure and cause):
 - Top detailed route: capped at 40 iterations it ends with one (run 29)
-  to three (run 30) shorts on M6, each a top wire a few nanometres inside
-  a slice's M6 obstruction at an inner edge. From run 30 the top runs one
-  ECO round, which also routes the marked nets again; its result had not
-  been judged when this was written.
+  to three (runs 30 and 32, the same three) shorts on M6, each a top wire
+  or via pad past the inner end of a slice pin, inside the slice's M6
+  obstruction. The pins are 70 nm (M6) and 84 nm (M4) deep, likely too
+  short for the router's pads (runs/31_rebuild_long_nets.rst). The ECO
+  round of run 32, which also routes the marked nets again, had not ended
+  when this was written.
 - Top sign-off (run 29): `signoff` fails the top in slack (-174.3 ps
   setup, `ahb_hready` through hold buffers; -153.8 ps hold, scan links
   across clock branches), clocks (port registers 108.5 ps from their mean,
