@@ -134,3 +134,21 @@ buffers for 3,341 endpoints (RSZ-0064: not all within margin), 11,986
 cells and 22,720 nets in all. Its marker step reported no net routed
 again; whether the three marked nets were already among the changed nets
 was not checked.
+
+The ECO's detailed route of the 22,720 changed nets began at 145,842
+violations after its first iteration (the full detailed route: 32,838),
+at up to 27.7 GB, and was still running at landing; its result, the
+finishing stage and the top's sign-off are not recorded here.
+
+Next for the top
+----------------
+
+* Inner-edge shorts: pins of 0.15 um at the slices' inner edges, or an
+  abstract that opens the pin tracks to that depth where the slice's GDS
+  has no other shape, each checked against the slice's GDS.
+* Hold after the tree: the far egress nets need buffers in the channels
+  that carry them, not along their Steiner wires over the slices; the
+  shift pass needs more than the resizer's 20 % of buffers without
+  crowding the corridors again.
+* AHB inputs: a budget that allows for the early derate of the top's
+  800 ps tree, or hold buffers at the branches rather than on the trunk.
