@@ -137,8 +137,12 @@ was not checked.
 
 The ECO's detailed route of the 22,720 changed nets began at 145,842
 violations after its first iteration (the full detailed route: 32,838),
-at up to 27.7 GB, and was still running at landing; its result, the
-finishing stage and the top's sign-off are not recorded here.
+at up to 27.7 GB. Its second iteration left 20,263 violations and then
+stopped on a pin without access points (DRT-1231,
+``g_port[3].u_queue_ctrl.dsp_tag[3]$_DFF_P_/D``). The stage ran the round
+again with that pin listed, as it is written to do; the second attempt
+was in its first iteration (31,774 violations at 30 %) at landing. Its
+result, the finishing stage and the top's sign-off are not recorded here.
 
 Next for the top
 ----------------
