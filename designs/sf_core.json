@@ -43,7 +43,9 @@
       "+test=reset",
       "+test=sos_phase",
       "+test=starvation",
-      "+test=timeout"
+      "+test=timeout",
+      "+test=ahb_swap_read",
+      "+test=ahb_reset_error"
     ]
   },
   "spec": "doc/specification.rst",

@@ -206,6 +206,7 @@ Port                  State in reset
                       progress cut short
 ``irq``               low
 ``ahb_hreadyout``     high, except for the wait states of a transfer below
+``ahb_hresp``         low, except for the ERROR response of a transfer below
 ====================  =========================================================
 
 Cells being received, queued cells, cells in the network and pending credits
@@ -221,7 +222,9 @@ with the outcomes listed below by the cycle of the address phase.
 Address phase               Outcome
 ==========================  ===================================================
 cycle f                     completes with OKAY, a write has no effect and a
-                            read returns undefined data
+                            read returns undefined data, except an invalid
+                            access, which gets the whole two-cycle ERROR
+                            response
 cycles f+1 to r-1           completes with OKAY after one wait state, a write
                             has no effect and a read returns undefined data
 cycles r to r+2             held with ``ahb_hreadyout`` low, then completes as

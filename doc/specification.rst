@@ -1723,35 +1723,41 @@ duplicates. It is written from this specification independently of the RTL.
 The link partners and the bus master check the credit count and the AHB-Lite
 protocol on their own. Its runs are listed below.
 
-=======================  ======================================================
-Run                      Checks
-=======================  ======================================================
-``test=workload``        40 % uniform random load with one-cell and multi-cell
-                         packets, prints ``offered_load_pct``,
-                         ``accepted_load_pct`` and ``loop_cycles``
-``test=contention``      arbitration and priorities, a cell blocked in slot N
-                         leaves in slot N+1
-``test=packets``         locks, continuations, wrong destination, first cell
-                         while a packet is open
-``test=errors``          every link error, its ERR bit, DROPS, credits, ``irq``,
-                         DROPS held at 0xFFFF after 65,535 drops and cleared by
-                         a write
-``test=credits``         ``ing_ready`` order, credit count, a long aborted
-                         packet, reset of the core alone
-``test=ahb``             registers, ERROR responses, table window, swap, PERM,
-                         wait states of each transfer, register and table
-                         reads directly behind a write
-``test=reset``           reset in mid-traffic with partners not reset, AHB
-                         access in the first cycle after reset, a cell in the
-                         first cycle after ``ing_ready`` rises, reset with
-                         acknowledges in flight
-``test=sos_phase``       enable and ``sos`` over the four rotation offsets,
-                         late ``sos``, disable longer than ``lock_limit``
-``test=starvation``      two long packets meeting in stage 3 under a rotating
-                         stage 2 table, ties at every stage 4 output
-``test=timeout``         lock timeout against a late continuation, on every
-                         input, and lock limits of 1, 2 and 200
-=======================  ======================================================
+========================  ======================================================
+Run                       Checks
+========================  ======================================================
+``test=workload``         40 % uniform random load with one-cell and multi-cell
+                          packets, prints ``offered_load_pct``,
+                          ``accepted_load_pct`` and ``loop_cycles``
+``test=contention``       arbitration and priorities, a cell blocked in slot N
+                          leaves in slot N+1
+``test=packets``          locks, continuations, wrong destination, first cell
+                          while a packet is open
+``test=errors``           every link error, its ERR bit, DROPS, credits, ``irq``,
+                          DROPS held at 0xFFFF after 65,535 drops and cleared by
+                          a write
+``test=credits``          ``ing_ready`` order, credit count, a long aborted
+                          packet, reset of the core alone
+``test=ahb``              registers, ERROR responses, table window, swap, PERM,
+                          wait states of each transfer, register and table
+                          reads directly behind a write
+``test=reset``            reset in mid-traffic with partners not reset, AHB
+                          access in the first cycle after reset, a cell in the
+                          first cycle after ``ing_ready`` rises, reset with
+                          acknowledges in flight
+``test=sos_phase``        enable and ``sos`` over the four rotation offsets,
+                          late ``sos``, disable longer than ``lock_limit``
+``test=starvation``       two long packets meeting in stage 3 under a rotating
+                          stage 2 table, ties at every stage 4 output
+``test=timeout``          lock timeout against a late continuation, on every
+                          input, and lock limits of 1, 2 and 200
+``test=ahb_swap_read``    every register field read in the data phase of its
+                          own write, swap request seen in CTRL[8] and
+                          STATUS[1] and taken at the slot with index 0
+``test=ahb_reset_error``  ERROR response and a register read with ``rst_n``
+                          falling in the address phase or in the first ERROR
+                          cycle, register read in the first cycle after reset
+========================  ======================================================
 
 The testbench keeps its stimulus clear of the windows in which the interface
 leaves the order free (interface, section 7), and of a dropped cell that is
@@ -1826,7 +1832,7 @@ The results on the RTL and on the placed levels are listed below.
 ===========================================  ==================================
 Check                                        Result
 ===========================================  ==================================
-``signoff`` lock, design and bench,          PASS, all ten runs
+``signoff`` lock, design and bench,          PASS, all twelve runs
 ``sf_core``
 ``signoff`` lock, design and bench,          PASS, through the core testbench
 ``sf_slice``
@@ -1837,8 +1843,8 @@ Workload figures                             offered 40.00 %, accepted
 ``signoff`` mutants, ``sf_slice``            PASS, 27 of 30 caught (all) and
                                              20 of 20 (control)
 ``signoff`` mutants, ``sf_core``             PASS, 27 of 30 caught (all) and
-                                             18 of 20 (control)
-``signoff`` coverage, ``sf_core``            PASS, 100 % of 812 lines and 290
+                                             17 of 20 (control)
+``signoff`` coverage, ``sf_core``            PASS, 100 % of 817 lines and 291
                                              branches, one exclusion (credit
                                              count saturation, unreachable)
 ``signoff`` coverage, ``sf_slice``           PASS, 100 % of 244 lines and 101
@@ -1858,8 +1864,12 @@ cells offered just before it can raise it slightly above the offered load.
 The mutants that survive the testbench are listed below, from the run of
 ``signoff`` lock, design, bench, mutants and coverage on the RTL of the
 two-row floorplan. None of them has a better test. Those marked as
-equivalent cannot be seen at the core's ports by the reasoning given, which
-has not been proved.
+equivalent cannot be seen at the core's ports by the reasoning given. Only
+the reasoning for ``sf_queue_ctrl.sv:570`` was proved, by a k-induction
+run of ``sby`` on ``sf_queue_ctrl`` alone that is not part of the
+repository; sign-off's own proof stopped at its time limit. The same
+stuck operand in the pops of all four priorities fails every run of the
+testbench.
 
 ======  ==========================================  ======================================
 Level   Mutant                                      Reason it survives
@@ -1874,7 +1884,7 @@ slice   ``sf_sram_128x64.sv:27``, SRAM enable       equivalent: a write slot wit
                                                     dispatch asked for is not loaded
 slice   ``sf_cell_store.sv:97``, ``write_pending``  equivalent, as the enable above
         cleared value stuck at 1
-core    ``sf_slice.sv:219``, ``!reset_n`` inverted  equivalent: ``dsp_*`` changes only at
+core    ``sf_slice.sv:209``, ``!reset_n`` inverted  equivalent: ``dsp_*`` changes only at
         in the capture enable                       ``slot_start``, so a load in every
                                                     cycle captures the same value
 core    ``sf_ack_compare.sv:20``, reset of the      equivalent: the compare registers are
@@ -1885,6 +1895,10 @@ core    ``sf_route_se.sv:126``, one bit of the      equivalent: the request left
                                                     no slot start loads into a select
 core    ``sf_route_se.sv:280``, owner update on     equivalent: a one-cell grant leaves no
         ``~grant_last`` stuck at 1                  lock, so the owner is never read
+core    ``sf_queue_ctrl.sv:570``, ``pop_discard``   equivalent: ``discard_prio`` is non-zero
+        stuck at 1 in the discard pop of            only while ``pop_discard`` is 1, since
+        priority 1                                  both reset together and load together
+                                                    in cycle 13, so the term is unchanged
 ======  ==========================================  ======================================
 
 15.5 Layout Results and Not Yet Run

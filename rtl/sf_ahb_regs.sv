@@ -215,8 +215,16 @@ module sf_ahb_regs
 
   // A transfer accepted while this slave is still in reset is parked in the
   // hold phase instead of being lost.
+  // An ERROR response that has begun is finished: its first cycle may fall
+  // in the first cycle of reset, since a transfer whose address phase meets
+  // the reset at the pin is classified before the first reset stage holds
+  // this slave. The master is not reset with the core.
   always_ff @(posedge clk) begin
-    if (reset & accept) begin
+    if (reset & (phase == PHASE_ERROR1)) begin
+      phase         <= PHASE_ERROR2;
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp     <= 1'b1;
+    end else if (reset & accept) begin
       phase         <= PHASE_HOLD;
       ahb_hreadyout <= 1'b0;
       ahb_hresp     <= 1'b0;
@@ -239,17 +247,23 @@ module sf_ahb_regs
   // Read data
   // ---------------------------------------------------------------------------
 
+  // A swap request is registered here at the end of the write's data phase
+  // and reaches the schedule's pending flag one cycle later, so a read in
+  // between sees it in swap_set.
+  logic swap_requested;
+  assign swap_requested = swap_pending | swap_set;
+
   always_comb begin
     register_data = 32'd0;
     case (request_addr[4:2])
       REG_CTRL: begin
         register_data[0] = enable;
-        register_data[8] = swap_pending;
+        register_data[8] = swap_requested;
       end
       REG_LOCK:   register_data[7:0] = lock_limit;
       REG_STATUS: begin
         register_data[0]    = aligned;
-        register_data[1]    = swap_pending;
+        register_data[1]    = swap_requested;
         register_data[2]    = live_table;
         register_data[15:8] = slot_count;
       end

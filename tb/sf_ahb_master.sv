@@ -24,21 +24,26 @@ module sf_ahb_master (
   int          wait_states;
   logic        data_phase;
   longint      quiet_from;
+  int          reset_cycles;
+  logic        response_armed;
+  logic [1:0]  response_trace [$];
 
   logic        ready_q;
   logic [31:0] rdata_q;
   logic        resp_q;
 
   initial begin
-    errors     = 0;
-    data_phase = 1'b0;
-    quiet_from = 0;
-    hsel       = 1'b0;
-    haddr      = '0;
-    htrans     = IDLE;
-    hwrite     = 1'b0;
-    hsize      = 3'd2;
-    hwdata     = '0;
+    errors         = 0;
+    data_phase     = 1'b0;
+    quiet_from     = 0;
+    reset_cycles   = 0;
+    response_armed = 1'b0;
+    hsel           = 1'b0;
+    haddr          = '0;
+    htrans         = IDLE;
+    hwrite         = 1'b0;
+    hsize          = 3'd2;
+    hwdata         = '0;
   end
 
   always @(posedge clk) begin
@@ -74,6 +79,32 @@ module sf_ahb_master (
     end
   end
 
+  // The master is not reset with the core, so an ERROR response is checked
+  // in reset as well. The check is armed once the first reset has reached
+  // the slave, because its outputs are unknown before that.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_cycles <= reset_cycles + 1;
+      if (reset_cycles >= 8) begin
+        response_armed <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= 0;
+    end
+
+    if (response_armed) begin
+      if (resp_q && !ready_q && !(hresp && hreadyout)) begin
+        $display("ERROR cycle %0d: AHB ERROR response cut after its first cycle (hreadyout %0b hresp %0b)",
+                 cycle, hreadyout, hresp);
+        errors++;
+      end
+      if (hresp && hreadyout && !(resp_q && !ready_q)) begin
+        $display("ERROR cycle %0d: AHB ERROR response without its first cycle", cycle);
+        errors++;
+      end
+    end
+  end
+
   // ==========================================================================
   // Transfers, started in the second half of a cycle
   // ==========================================================================
@@ -99,7 +130,9 @@ module sf_ahb_master (
     hwdata = write ? wdata : 32'h0;
     wait_states   = 0;
     error_started = 1'b0;
+    response_trace.delete();
     @(negedge clk);
+    response_trace.push_back({ready_q, resp_q});
     while (!ready_q) begin
       if (resp_q) begin
         error_started = 1'b1;
@@ -111,6 +144,7 @@ module sf_ahb_master (
         break;
       end
       @(negedge clk);
+      response_trace.push_back({ready_q, resp_q});
     end
     rdata = rdata_q;
     resp  = resp_q;

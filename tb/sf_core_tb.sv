@@ -1798,6 +1798,213 @@ module sf_core_tb;
   endtask
 
   // ==========================================================================
+  // Run: register reads right behind their writes
+  // ==========================================================================
+
+  // The read's address phase falls in the write's data phase, so the read
+  // sees the write only if the field takes it at the end of that phase.
+  task automatic write_then_read(logic [11:0] write_addr, logic [31:0] wdata, logic [11:0] read_addr,
+                                 logic [31:0] mask, logic [31:0] value, string name);
+    logic [31:0] data;
+    logic        resp;
+    u_ahb.transfer_pair(write_addr, 1'b1, wdata, read_addr, 1'b0, 32'h0, data, resp);
+    check(!resp, $sformatf("%s read right behind the write got an ERROR response", name));
+    check(u_ahb.wait_states == 1,
+          $sformatf("%s read right behind the write took %0d wait states, expected 1", name, u_ahb.wait_states));
+    check((data & mask) == (value & mask),
+          $sformatf("%s read right behind the write gives 0x%08h, expected 0x%08h under mask 0x%08h",
+                    name, data, value, mask));
+  endtask
+
+  // Swap request from reset, read in the write's data phase or one cycle later
+  task automatic swap_request_read(logic [11:0] read_addr, logic next_cycle);
+    string       name;
+    logic [31:0] mask;
+    logic [31:0] value;
+    logic [31:0] data;
+    core_reset(16);
+    tick(2);
+    wait_ports_up();
+    name  = (read_addr == A_CTRL) ? "CTRL" : "STATUS";
+    mask  = (read_addr == A_CTRL) ? 32'hFFFF_FFFF : 32'h0000_FF07;
+    value = (read_addr == A_CTRL) ? 32'h0000_0100 : 32'h0000_0002;
+    if (next_cycle) begin
+      reg_write(A_CTRL, 32'h0000_0100);
+      reg_read(read_addr, data);
+      check((data & mask) == value,
+            $sformatf("%s read one cycle after the swap request gives 0x%08h, expected 0x%08h",
+                      name, data, value));
+    end else begin
+      write_then_read(A_CTRL, 32'h0000_0100, read_addr, mask, value, {name, " with a swap request"});
+    end
+  endtask
+
+  task automatic run_ahb_swap_read();
+    logic [31:0] data;
+    watchdog = 8000;
+
+    // Swap request seen by the next read
+    swap_request_read(A_CTRL, 1'b0);
+    swap_request_read(A_STATUS, 1'b0);
+    swap_request_read(A_CTRL, 1'b1);
+    swap_request_read(A_STATUS, 1'b1);
+
+    // Request kept by a write of 0, enable read behind its write
+    write_then_read(A_CTRL, 32'h0, A_CTRL, 32'hFFFF_FFFF, 32'h0000_0100, "CTRL after writing 0 to the swap bit");
+    fill_table(4, PATTERN_RANDOM);
+    write_then_read(A_CTRL, 32'h0000_0001, A_CTRL, 32'hFFFF_FFFF, 32'h0000_0101, "CTRL with enable set");
+    write_then_read(A_CTRL, 32'h0000_0001, A_STATUS, 32'h0000_FF06, 32'h0000_0002,
+                    "STATUS with enable set");
+
+    // Swap in the first slot, which has index 0
+    start_dispatch(1'b0, 0);
+    reg_expect(A_STATUS, 32'h0000_FF06, 32'h0000_0002, "STATUS after sos");
+    while (u_model.stat_swaps == 0) begin
+      tick(1);
+    end
+    check(u_model.cur_index == 0, $sformatf("model swapped in the slot with index %0d", u_model.cur_index));
+    while (u_model.slot_phase() != 4) begin
+      tick(1);
+    end
+    reg_expect(A_STATUS, 32'h0000_FF07, 32'h0000_0105, "STATUS in the slot with index 0");
+    reg_expect(A_CTRL, 32'hFFFF_FFFF, 32'h0000_0001, "CTRL in the slot with index 0");
+
+    // Enable cleared behind its write
+    while (u_model.slot_phase() < 2 || u_model.slot_phase() > 5) begin
+      tick(1);
+    end
+    write_then_read(A_CTRL, 32'h0, A_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL with enable cleared");
+    while (u_model.aligned) begin
+      tick(1);
+    end
+    reg_expect(A_STATUS, 32'h0000_0007, 32'h0000_0004, "STATUS after dispatch stopped");
+
+    // LOCK and IRQ_EN
+    write_then_read(A_LOCK, 32'h0000_005A, A_LOCK, 32'h0000_00FF, 32'h0000_005A, "LOCK");
+    write_then_read(A_LOCK, 32'd32, A_LOCK, 32'h0000_00FF, 32'd32, "LOCK restored");
+    write_then_read(A_IRQ_EN, 32'h0000_1555, A_IRQ_EN, 32'h0000_1FFF, 32'h0000_1555, "IRQ_EN");
+    write_then_read(A_IRQ_EN, 32'h0, A_IRQ_EN, 32'h0000_1FFF, 32'h0, "IRQ_EN cleared");
+
+    // ERR and DROPS with AHB and TRUNC set
+    bad_access(12'h02C, 1'b0, 3'd2);
+    u_partner.push_short(3, random_tag(5, 1, 1'b1, 1'b1), 7, cycle, 1'b0);
+    while (!u_partner.all_idle()) begin
+      tick(1);
+    end
+    settle_and_check("AHB and TRUNC errors");
+    check(u_model.err == 13'((1 << E_AHB) | (1 << E_TRUNC)) && u_model.drops == 1,
+          "the AHB and TRUNC errors were not both reached");
+    write_then_read(A_ERR, 32'h0, A_ERR, 32'h0000_1FFF, 32'((1 << E_AHB) | (1 << E_TRUNC)), "ERR after writing 0");
+    write_then_read(A_ERR, 32'(1 << E_AHB), A_ERR, 32'h0000_1FFF, 32'(1 << E_TRUNC), "ERR with AHB cleared");
+    write_then_read(A_DROPS, 32'h0, A_DROPS, 32'h0000_FFFF, 32'h0, "DROPS");
+    write_then_read(A_ERR, 32'(1 << E_TRUNC), A_ERR, 32'h0000_1FFF, 32'h0, "ERR with TRUNC cleared");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: ERROR responses across the fall of reset
+  // ==========================================================================
+
+  function automatic string trace_text(longint address_cycle);
+    string text;
+    text = "";
+    foreach (u_ahb.response_trace[k]) begin
+      text = {text, $sformatf(" %0d:hreadyout %0b hresp %0b", address_cycle + k + 1,
+                              u_ahb.response_trace[k][1], u_ahb.response_trace[k][0])};
+    end
+    return text;
+  endfunction
+
+  // OKAY in every cycle of the data phase, or the whole two-cycle ERROR
+  // response when error_allowed is set
+  function automatic void check_response(longint address_cycle, logic error_allowed, string name);
+    logic okay;
+    logic whole_error;
+    int   last;
+    last = u_ahb.response_trace.size() - 1;
+    okay = u_ahb.response_trace[last] == 2'b10;
+    for (int k = 0; k < last; k++) begin
+      if (u_ahb.response_trace[k][0]) begin
+        okay = 1'b0;
+      end
+    end
+    whole_error = last == 1 && u_ahb.response_trace[0] == 2'b01 && u_ahb.response_trace[1] == 2'b11;
+    check(okay || (error_allowed && whole_error),
+          $sformatf("%s: response%s", name, trace_text(address_cycle)));
+  endfunction
+
+  // The core runs a few slots of traffic on a short table before each
+  // reset, which then falls with cells in the network and on the egress.
+  task automatic traffic_before_reset(int shift);
+    int dispatched;
+    tick(2);
+    wait_ports_up();
+    fill_table(16, PATTERN_RANDOM);
+    start_dispatch(1'b1, shift % 4);
+    dispatched = u_model.stat_dispatched;
+    full_rate_burst(3, shift);
+    while (u_model.stat_dispatched - dispatched < 2*PORTS || !u_partner.all_idle()) begin
+      tick(1);
+    end
+    while (u_model.slot_phase() != 6) begin
+      tick(1);
+    end
+    check(u_model.slots_started < 16, "the short table ran out before the reset");
+  endtask
+
+  // The address phase is in the current cycle and rst_n falls lead cycles
+  // later. The bench releases reset 16 cycles after the fall, so a transfer
+  // that waits for the end of reset runs into the master's time limit.
+  task automatic transfer_at_reset(logic [11:0] addr, int lead, logic error_allowed, string name);
+    longint      address_cycle;
+    longint      fall;
+    logic [31:0] data;
+    logic        resp;
+    address_cycle = cycle;
+    fall          = cycle + lead;
+    fork
+      u_ahb.transfer(addr, 1'b0, 3'd2, 32'h0, data, resp);
+      begin
+        tick(lead);
+        rst_n = 1'b0;
+      end
+    join
+    check(cycle <= fall + 16, $sformatf("%s: transfer still open when reset ends", name));
+    check(u_model.reset_fall == fall, $sformatf("%s: reset fell in cycle %0d, planned for %0d",
+                                                name, u_model.reset_fall, fall));
+    check_response(address_cycle, error_allowed, name);
+    $display("%s: address phase %0d, rst_n low from %0d,%s", name, address_cycle, fall,
+             trace_text(address_cycle));
+
+    // Register read in the first cycle after reset
+    wait_until(fall + 16);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    reg_expect(A_ERR, 32'h0000_1FFF, 32'h0, {"ERR in the first cycle after ", name});
+  endtask
+
+  task automatic run_ahb_reset_error();
+    watchdog = 6000;
+    core_reset(16);
+
+    // Invalid read with rst_n low in its address phase
+    traffic_before_reset(0);
+    transfer_at_reset(12'h02C, 0, 1'b1, "invalid read in the first reset cycle");
+
+    // Invalid read with rst_n low in its first ERROR cycle
+    traffic_before_reset(1);
+    transfer_at_reset(12'h02C, 1, 1'b1, "invalid read one cycle before reset");
+
+    // Valid read with rst_n low in its address phase
+    traffic_before_reset(2);
+    transfer_at_reset(A_CTRL, 0, 1'b0, "CTRL read in the first reset cycle");
+
+    tick(2);
+    wait_ports_up();
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1817,16 +2024,18 @@ module sf_core_tb;
     void'($urandom(seed));
     $display("run %s seed %0d period %.3f ns", test, seed, period_ns);
     case (test)
-      "workload":    run_workload();
-      "contention":  run_contention();
-      "packets":     run_packets();
-      "errors":      run_errors();
-      "credits":     run_credits();
-      "ahb":         run_ahb();
-      "reset":       run_reset();
-      "sos_phase":   run_enable();
-      "starvation":  run_starvation();
-      "timeout":     run_timeout();
+      "workload":        run_workload();
+      "contention":      run_contention();
+      "packets":         run_packets();
+      "errors":          run_errors();
+      "credits":         run_credits();
+      "ahb":             run_ahb();
+      "reset":           run_reset();
+      "sos_phase":       run_enable();
+      "starvation":      run_starvation();
+      "timeout":         run_timeout();
+      "ahb_swap_read":   run_ahb_swap_read();
+      "ahb_reset_error": run_ahb_reset_error();
       default: begin
         $display("ERROR unknown run %s", test);
         $display("BENCH FAIL");
