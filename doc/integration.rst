@@ -207,22 +207,25 @@ The SRAM cells are derated by 10 %, because their Liberty views are
 typical only.
 
 The clock budgets of both levels are set in the specification, section
-12. No clock tree has been built on the two-row floorplan, so insertion and
-skew are not measured there. The last measured figures come from run 19
-(``make check-clock-levels``) on the superseded stacked floorplan and are
-listed below in ps at the slow corner.
+12. They were last measured by ``make check-clock-levels`` on the slice of
+run 28 and the top of run 29, and are listed below in ps at the slow
+corner. The layouts built since then have not been measured.
 
 ==============================================  ==========  ===================
-Item                                            Budget      Run 19, stacked
+Item                                            Budget      Runs 28 and 29
 ==============================================  ==========  ===================
-Slice insertion                                 400         454.6
-Skew inside a slice                             60          102.9
-Spread of the four slice clock pins             20          7.6
-Top insertion                                   750         1,003.8
-Top registers against slice registers           20          +101.7
-Skew between communicating registers            40          -255.4
-Port registers against the mean arrival         30          +221.4
+Slice insertion                                 400         313.4
+Skew inside a slice                             60          70.8
+Spread of the four slice clock pins             20          45.0
+Top insertion                                   750         994.2
+Top registers against slice registers           20          +25.6
+Port registers against the mean arrival         30          127.3
 ==============================================  ==========  ===================
+
+Only the slice insertion is within its budget. The skew between
+communicating registers of the two levels is not reported as a figure of
+its own. Flat timing on the same layouts gives its effect on the boundary
+paths (section 10).
 
 6 Reset and Start-up
 ====================
@@ -286,17 +289,10 @@ only a QN output, so a chain inverts at each flop, and a pattern arrives
 inverted when its flops and inverters add up to an odd number. No chain may
 hold more than 2,500 flops (specification, section 14).
 
-The chain lengths have not been measured on the final netlists of the
-two-row floorplan. The last figures come from run 19 on the superseded
-stacked floorplan (``make check-sim``) and are listed below.
-
-===================================  ==================  ==================
-Figure                               Two-row floorplan   Run 19, stacked
-===================================  ==================  ==================
-Flops on the chains                  not measured        45,041
-Longest chain                        not measured        2,389 flops
-Shift cycles of the simulation       not measured        2,453
-===================================  ==================  ==================
+The chains were last measured by ``make check-sim`` on the final netlists
+of the slice of run 28 and the top of run 29. The 21 chains hold 45,185
+flops, the longest 2,399, and all of them shifted without a mismatch. The
+layouts built since then have not been measured.
 
 8 Power
 =======
@@ -409,9 +405,9 @@ of both sign-off corners (``_SS``, ``_FF``), the func and shift SDC resolved
 on the extracted layout, the LEF, and Liberty models at SS, TT and FF. The
 platform has a single extraction model, so the two SPEF files hold the same
 extraction, and the top's TT model is written from it too. Both abstracts
-obstruct all metal layers of their level over the whole outline. No
-hand-off of the two-row floorplan exists yet, because no level has been
-routed.
+obstruct all metal layers of their level over the whole outline. Both
+levels have been routed, but ``make handoff`` has not been run on them, so
+no hand-off of the two-row floorplan exists yet.
 
 10 Sign-off Status
 ==================

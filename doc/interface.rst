@@ -154,7 +154,8 @@ returns ``QUEUE_DEPTH`` initial credits in cycles R+1 to R+``QUEUE_DEPTH``.
 No credit pulse is sent while ``ing_ready`` is low or in cycle R. The partner
 clears its credit count while ``ing_ready`` is low and counts pulses only
 while it is high. The credits held by the partner and the buffers in use then
-never add up to more than ``QUEUE_DEPTH``.
+never add up to more than ``QUEUE_DEPTH``. A credit that falls due while the
+initial credits are still being returned follows them.
 
 2.4 Eligibility and Latency
 ---------------------------
@@ -246,21 +247,22 @@ The slave has a 32-bit data bus and runs on ``clk``. A transfer is taken when
 Only 32-bit accesses are allowed. A transfer with ``ahb_hsize`` other than 2,
 or to an address not listed in section 6.2, gets the two-cycle ERROR response
 and sets the error AHB. Register writes take effect at the end of the data
-phase. Writes to STATUS and LOOP are ignored with OKAY. Bits not listed in
-section 6.3 read 0 and ignore writes.
+phase. A register read returns the value that the register holds in the
+cycle after its address phase. Writes to STATUS and LOOP are ignored with
+OKAY. Bits not listed in section 6.3 read 0 and ignore writes.
 
 The wait states of each kind of transfer are listed below.
 
-==================================================  ===========
-Transfer                                            Wait states
-==================================================  ===========
-IDLE or BUSY                                        0
-register or table write                             0
-register read                                       1
-table read                                          2
-table read directly after a high-word write         3
-invalid access (ERROR response)                     1
-==================================================  ===========
+========================================================================  ===========
+Transfer                                                                  Wait states
+========================================================================  ===========
+IDLE or BUSY                                                              0
+register or table write                                                   0
+register read                                                             1
+table read                                                                2
+table read whose address phase is in the data phase of a high-word write  3
+invalid access (ERROR response)                                           1
+========================================================================  ===========
 
 6.2 Register Map
 ----------------
@@ -296,8 +298,9 @@ CTRL      [8]      swap         0      write 1 to request a swap of the live
 LOCK      [7:0]    lock_limit   32     slots without a confirmed continuation
                                        before a lock is released, values 0 and
                                        1 both release after one slot
-STATUS    [0]      aligned      0      1 while the slot counter is aligned and
-                                       slots are started
+STATUS    [0]      aligned      0      1 from cycle t+2 of an aligning ``sos``
+                                       in cycle t through cycle 13 of the
+                                       slot whose decision reads enable at 0
 STATUS    [1]      swap         0      swap pending, as CTRL[8]
 STATUS    [2]      live         0      number of the live table
 STATUS    [15:8]   slots        0      slots started since reset, modulo 256,
@@ -440,5 +443,7 @@ must accept both. Cycle numbers refer to the slot in which the event falls.
    * - DROPS write and a drop in one cycle
      - The count ends at 0 or 1 (order free).
    * - Repeated CTRL writes
-     - Setting enable while it is 1, or requesting a swap while one is
-       pending, has no effect.
+     - Setting enable while it is 1 has no effect. A swap request while one
+       is pending has no effect, except less than 24 cycles before the wrap
+       of the slot index, where it may instead request another swap at the
+       next wrap (order free).

@@ -204,9 +204,9 @@ aborted one, it is closed there. A later packet that has opened at the
 ingress after the aborted packet's last cell arrived is left open. The timeout
 is flagged (TIMEOUT). The priority is marked for discard.
 
-A continuation at the head of a marked priority is discarded in the aborting
-decision itself. After that, every decision of the input discards at most one
-continuation, from the highest marked priority. A discarded cell frees its
+Every decision of the input, the aborting one included, discards at most one
+continuation, from the highest marked priority that has a continuation at its
+head. A discarded cell frees its
 buffer at the end of cycle 16 of the slot, like a retired one, because the
 slice may still read it until then. It returns a credit, but it is not
 counted in DROPS. The mark clears when the head of that priority is a first
@@ -1608,13 +1608,13 @@ The grid change was judged on the placed top of run 29 with OpenROAD's own
 analysis, the same feed points and the flow's default activity. The table
 compares the worst drop of each grid.
 
-==========================================  ==========  ==========
-Grid                                        VSS         VDD
-==========================================  ==========  ==========
-M8 at 21.6 um, M9 straps of 8.0 um (run 29) 7.01 mV     7.02 mV
-M8 at 21.6 um, M9 straps of 1.7 um          7.40 mV     not run
-M8 and M9 straps at 5.4 um (run 30)         5.93 mV     6.88 mV
-==========================================  ==========  ==========
+============================================  ==========  ==========
+Grid                                          VSS         VDD
+============================================  ==========  ==========
+M8 at 21.6 um, M9 straps of 8.0 um (run 29)   7.01 mV     7.02 mV
+M8 at 21.6 um, M9 straps of 1.7 um            7.40 mV     not run
+M8 and M9 straps at 5.4 um (run 30)           5.93 mV     6.88 mV
+============================================  ==========  ==========
 
 The straps were 1.6 um wide up to run 16. Run 17 traced the top's drop of
 38 % to the slice views, which gave each supply pin as one shape 642 um long,
