@@ -309,7 +309,7 @@ listed below as width and pitch of a VDD and VSS pair, in um
 Layer    ``sf_core``                                                 ``sf_slice``
 =======  ==========================================================  =================================
 M1, M2   followpins 0.018 at 0.54                                    as the top
-M5       0.12 at 5.4, and 0.12 at 2.7 over each schedule table       0.12 at 2.7, and 0.216 at 2.7
+M5       0.12 at 5.4, and 0.12 at 2.7 over each schedule table       0.12 at 2.7, and 0.312 at 2.7
                                                                      over each SRAM
 M6       0.16 at 5.4, none in the middle channel                     0.16 at 5.4, the supply pins
                                                                      (11 VDD, 11 VSS)
@@ -343,35 +343,32 @@ VSS     124         31, at 22.832 + 21.6 n up to 670.832   17.509, 52.007, 86.50
 8.3 IR Drop
 -----------
 
-The static IR-drop limit of 3 % per rail is divided between the levels,
-because their drops add. The top carries almost the whole current from the
-feed points through its mesh, whereas a slice takes its current over M6
-pins spread along its length, so the top is given 2.5 % and a slice 0.5 %
-(specification, section 13). The shares are listed below with the last
-measured drops.
+The static IR-drop limit of 3 % of 0.63 V per rail is divided between the
+levels, because their drops add. The top carries almost the whole current
+from the feed points through its mesh, whereas a slice takes its current
+over M6 pins spread along its length, so the top is given 2.5 % and a slice
+0.5 % (specification, section 13). Sign-off judges a drop against the
+0.70 V of the typical corner, so the ``ir_drop_pct`` limits of
+``signoff/sf_core.limits.toml`` and ``signoff/sf_slice.limits.toml`` state
+the same shares as 2.25 % and 0.45 %. The shares are listed below with the
+last measured drops of the worse rail.
 
-============  ========  ==========  ================  ================================
-Level         Share     Of 0.63 V   Runs 28, 29       Run 19, stacked
-============  ========  ==========  ================  ================================
-``sf_core``   2.5 %     15.75 mV    2.41 % on VSS     1.84 % on VSS, 1.66 % on VDD
-``sf_slice``  0.5 %     3.15 mV     0.462 % on VSS    0.83 % on VSS, 0.66 % on VDD
-Sum           3 %       18.9 mV     3.20 % on VSS     2.97 % on VSS, 2.57 % on VDD
-============  ========  ==========  ================  ================================
+============  ========  ==========  =========================================
+Level         Share     Of 0.63 V   Last measured, VSS
+============  ========  ==========  =========================================
+``sf_core``   2.5 %     15.75 mV    12.7 mV, 2.01 % (run 33, ``--only ir``)
+``sf_slice``  0.5 %     3.15 mV     2.8 mV, 0.44 % (run 35)
+Sum           3 %       18.9 mV     15.5 mV, 2.46 %, by addition
+============  ========  ==========  =========================================
 
-The shares are the ``ir_drop_pct`` limits of ``signoff/sf_core.limits.toml``
-and ``signoff/sf_slice.limits.toml``, and ``scripts/ir_sum.py`` adds the two
-levels against 0.63 V. Note that the level figures of run 19 are percentages
-of the supply that the sign-off run used, while the sum is taken in mV and
-stated against 0.63 V, so the sum is larger than the two level figures
-added. In run 19 the slice missed its share and the sum held. The M7 straps
-have been 0.288 um wide instead of 0.544 um since run 23, and the drop of
-that grid has not been measured.
+``scripts/ir_sum.py`` (``make check-ir-sum``) adds the two levels from
+their sign-off reports. It last ran on runs 28 and 29, where the sum was
+3.20 % of 0.63 V on VSS, and has not been run on runs 33 and 35.
 
 The power figures are estimates. The limits take 4 mW per 128x64 macro and
-5 mW per 256x64 macro, 138 mW for the 34 macros. Sign-off of run 19 gave
-85.7 mW per slice and 385.3 mW for the core, of which 358.5 mW lay in the
-four slices and the two schedule tables, on the stacked floorplan and the
-typical-only SRAM views.
+5 mW per 256x64 macro, 138 mW for the 34 macros. Sign-off gave 84.6 mW
+per slice (run 35) and 387.1 mW for the core (run 33), with the activity
+of the workload run and the typical-only SRAM views.
 
 9 Macros and Views
 ==================
@@ -412,34 +409,37 @@ no hand-off of the two-row floorplan exists yet.
 10 Sign-off Status
 ==================
 
-The slice is signed off: ``signoff run signoff/sf_slice.toml`` passed
-every class in run 28. The top is not. The state of each check is listed below. Each miss stands in ``signoff/pending`` with
-its figure and cause.
+Neither level is signed off. The slice of run 35 fails two checks by a
+small margin, and the top was last judged by sign-off in run 33, on a
+layout without an ECO round. The state of each check is listed below.
+Each miss stands in ``signoff/pending`` with its figure and cause.
 
 ============================  ======================================================================
 Check                         State
 ============================  ======================================================================
 function                      lock, design, bench, mutants and coverage pass at both levels on the
-                              RTL of the two-row floorplan (``signoff run --only``)
-global route                  none after the tree at either level (slice run 26, top runs 27
-                              and 28)
-setup and hold                slice +2.3 ps at SS and +2.1 ps at FF in both modes, extracted
-                              (run 28); top -174.3 ps setup and -153.8 ps hold, extracted,
-                              before any ECO (run 29)
-routing, drc, lvs             slice clean (run 28). Top: lvs passes, one M6 short at a slice
-                              edge, drc M4.W.3 at 3,605 places and M9.W.5 at 62 (run 29)
-clocks, electrical, ir        slice: port registers within 48.3 ps of their mean, clock slew
-                              52.7 ps, pin slew, capacitance and IR drop (0.462 %) pass (run 28);
-                              top: port registers 108.5 ps from their mean, clock slew 158.6 ps,
-                              588 pins over the slew limit, IR drop 2.41 % within its share
-                              (run 29)
-flat timing, clock levels     not run on this floorplan. The IR sum is 3.20 % of 0.63 V on VSS,
-                              over the 3 % limit by 1.24 mV (runs 28 and 29)
-scan shift, four-state, loop  not run on the final netlists of this floorplan. The loop is 14
-                              cycles on the RTL (``test=workload``)
+                              RTL of this commit (``signoff run --only``, and the slice's whole
+                              run of run 35)
+global route                  slice: no overflow after the tree (run 35). Top: 38 after the tree,
+                              inside ``u_slice2`` near its inner end (run 35)
+setup and hold                slice +1.6 ps at SS, -0.2 ps hold at FF at one endpoint, extracted
+                              (run 35); top -170.2 ps setup and -89.6 ps hold at global route
+                              (run 35), -608.3 ps and -277.8 ps extracted with no ECO round
+                              (run 33)
+routing, drc, lvs             slice clean (run 35). Top: 11 router markers, lvs with two shorts,
+                              drc M4.W.3 at 3,605 places, a limit of sign-off (run 33)
+clocks, electrical, ir        slice: port registers within 30.2 ps of their mean, clock slew
+                              52.3 ps, capacitance and IR drop (2.8 mV) pass, 10 pins over the
+                              slew limit at SS (run 35); top: port registers 198.9 ps from their
+                              mean, clock slew within its limit, 1,002 pins over the slew limit,
+                              IR drop 12.7 mV within its share (run 33)
+flat timing, clock levels     flat timing -182.5 ps setup at SS, the clock levels fail (runs 28
+                              and 29). Not run on runs 33 and 35
+scan shift, four-state, loop  pass on the final netlists of runs 28 and 29 (21 chains, longest
+                              2,399 flops, loop 14 cycles). Not run on runs 33 and 35
 lanes, bus plan, pin trace    lanes pass on the placed top of run 26 (656 lane nets per row). The
-                              bus plan check passed 11 of 17 items on the slice of run 24j and the
-                              unrouted top of run 24u. The pin trace has not run on this floorplan
+                              bus plan check passed 13 of 17 items and the pin trace passed on
+                              runs 28 and 29. Not run on runs 33 and 35
 ============================  ======================================================================
 
 11 Rebuilding

@@ -1315,12 +1315,13 @@ one layer and one track pitch apart.
 
 The slice grid has M1 and M2 followpins, M5 straps 0.12 um wide at a
 2.7 um pitch and M6 straps 0.16 um wide at a 5.4 um pitch, and extra M5
-straps 0.216 um wide at 2.7 um over each SRAM that join its M4 rails to the
+straps 0.312 um wide at 2.7 um over each SRAM that join its M4 rails to the
 M6 straps. The 11 VDD and 11 VSS straps on M6 are the supply pins. An SRAM
 draws 6.9 mW in the workload, most of the slice's 84 mW, and its drop lies
 mostly in the vias from M6 through M5 to its rails. The table below gives
-the worst drop that ``signoff`` read for each grid on the routed slice of
-run 24j, with only the grid built again.
+the worst drop that ``signoff`` read for each grid, against the 0.70 V of
+the typical corner. The first four rows come from the routed slice of run
+24j with only the grid built again, the last from run 35.
 
 ============================================  ==============  ==================
 Grid                                          Worst drop      Where
@@ -1329,6 +1330,7 @@ Core M5 at 5.4, SRAM M5 0.12 at 5.4 (24j)     1.04 %          every SRAM
 Core M5 at 5.4, SRAM M5 0.12 at 2.7           0.63 %          every SRAM
 Core M5 at 5.4, SRAM M5 0.216 at 2.7          0.59 %          rows between SRAMs
 Core M5 at 2.7, SRAM M5 0.216 at 2.7          0.46 %          every SRAM
+Core M5 at 2.7, SRAM M5 0.312 at 2.7 (35)     0.400 %         every SRAM
 ============================================  ==============  ==================
 
 At a 5.4 um core pitch the rows in a gap between two SRAMs were fed from a
@@ -1628,7 +1630,10 @@ the analysis, on the routed top of run 15.
 The 3 % static IR-drop limit per rail is split between the levels, because
 their drops add. Nearly all current crosses the top's M8/M9 mesh from the
 feed points, while a slice is fed over M6 pins spread along its whole length,
-so the top takes 2.5 % and a slice 0.5 %.
+so the top takes 2.5 % and a slice 0.5 %. The shares are of 0.63 V, the
+slow corner's supply, which makes 15.75 mV for the top and 3.15 mV for a
+slice. Sign-off judges a drop against the 0.70 V of the typical corner, so
+its limits state the same shares as 2.25 % and 0.45 %.
 
 The grid was planned with estimates. The macros draw 4 mW per 128x64 and
 5 mW per 256x64, 32 x 4 + 2 x 5 = 138 mW, and with at least 60 mW of logic
@@ -1639,25 +1644,25 @@ current density, so at 45 um it falls to (45/50)^2 = 0.81 of that, 1.9 to
 2.4 %, within the 2.5 % share. A slice fed over its M6 pins was estimated
 at about 0.2 %.
 
-Sign-off measured the power with the activity of the workload run on the
-routed levels of run 19, which had the stacked floorplan. The figures rest
-on the typical-only SRAM models and are estimates. They are listed below
-with the drop that sign-off found at the worst point of each rail.
+Sign-off measured the power with the activity of the workload run. The
+figures rest on the typical-only SRAM models and are estimates. They are
+listed below with the drop that sign-off found at the worst point of each
+rail, in mV and as a share of 0.63 V.
 
-==============================  ==========  ==================  ====
-Level                           Power (mW)  IR drop, VSS / VDD  Run
-==============================  ==========  ==================  ====
-``sf_slice``                    85.7        0.83 / 0.66 %       19
-``sf_core``, four slices and    385.3       1.84 / 1.66 %       19
-schedule tables included
-==============================  ==========  ==================  ====
+==============================  ==========  ======================  ====
+Level                           Power (mW)  IR drop, VSS / VDD      Run
+==============================  ==========  ======================  ====
+``sf_slice``                    84.6        2.8 / 2.8 mV,           35
+                                            0.44 / 0.44 %
+``sf_core``, four slices and    387.1       12.7 / 11.1 mV,         33
+schedule tables included                    2.01 / 1.75 %
+==============================  ==========  ======================  ====
 
-The core draws almost twice the plan, about 4.2 W/mm2 on the 92,765 um2
-die of run 19, and 358.5 mW of it is drawn in the slices and the schedule
-tables. The top still stays within its 2.5 % share, but the slice exceeds
-its 0.5 %. ``make check-ir-sum`` adds the two levels' drops in mV and gives
-2.97 % of 0.63 V on VSS and 2.57 % on VDD, within the 3 % limit (run 19).
-Power and drop have not been measured on the two-row floorplan.
+Both levels are within their shares. Added, the two drops make 15.5 mV on
+VSS, 2.46 % of 0.63 V, within the 3 % limit. ``make check-ir-sum``, which
+adds them from the two sign-off reports, has not been run on these runs,
+and the top's figure comes from ``signoff --only ir`` on run 33 with the
+feed points written again.
 
 14 Scan
 =======
@@ -1915,15 +1920,16 @@ tree it overflowed 1,365 in run 22j and 1,260 in run 24h with the
 platform's reserves, and none from run 24j on, with no reserve on M6 and
 0.15 on M4 and M5 (section 11.2). It routes in detail without violations,
 its ECO stage repairs it on the routed database in two rounds, and its
-swap stage closes the last picoseconds by cell flavors alone. With the M5
-grid of run 25 its static drop is 0.462 %. ``signoff`` passes the slice in
-every class (run 28). The top routes globally without overflow after its
+swap stage closes the last picoseconds by cell flavors alone. ``signoff``
+passed the slice in every class in runs 28 to 33b. With the wider SRAM
+straps of run 35 its static drop is 2.8 mV (0.44 % of 0.63 V), and it
+misses hold by 0.2 ps at one endpoint and the slew limit at 10 pins. The top routes globally without overflow after its
 tree once M7 is counted at its full tracks over the slices (runs 27 and
 28, section 11.4), and in detail to one short on M6 at a slice edge
-(run 29). ``signoff`` passes the top's lvs and its IR drop (2.41 % on VSS)
+(run 29). ``signoff`` passes the top's lvs and its IR drop (16.9 mV on VSS)
 and fails its timing before any ECO (-174.3 ps setup, -153.8 ps hold),
 clocks, slew, drc and two equivalence checks (run 29). The two levels'
-drops add to 3.20 % of 0.63 V on VSS. The scan shift, four-state and loop
+drops of runs 28 and 29 add to 3.20 % of 0.63 V on VSS. The scan shift, four-state and loop
 simulations on the final netlists of runs 28 and 29 pass (loop 14 cycles),
 and so does the pin trace of the top; flat timing, the clock levels and
 the bus plan check fail there (``runs/29_own_checks.rst``). Run 30 moved

@@ -190,13 +190,14 @@ $(BUILD)/%/route.done: $(BUILD)/%/keys/detail $(BUILD)/%/grt.done
 # routing. A round that stops on a pin without access points has listed the
 # pin and is run again, each time with one more pin listed. Round 1 routes
 # every signal net again from the guides, round 2 only the nets that it
-# changes and those that the route's markers name.
+# changes and those that the route's markers name. A level whose rounds are
+# 'none' keeps its routed database.
 eco_rounds = $(or $(strip $(shell sed -n 's/^export SF_ECO_ROUNDS *= *//p' $(ROOT)/flow/$(1)/config.mk)),\
   $(error SF_ECO_ROUNDS is not set in flow/$(1)/config.mk))
 $(BUILD)/%/eco.done: $(BUILD)/%/keys/eco $(BUILD)/%/route.done
 	cp $(BUILD)/$*/route.odb $(call results,$*)/5_route.odb
 	rm -f $(call results,$*)/5_4_eco_blocked_pins_*.txt
-	for round in $(call eco_rounds,$*); do \
+	for round in $(filter-out none,$(call eco_rounds,$*)); do \
 	  $(call orfs,$*,$(call tree_views,$*)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_extract.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco_extract_$$round > $(BUILD)/$*/logs/eco_extract_$$round.log 2>&1 || exit 1; \
 	  for attempt in 1 2 3 4; do \

@@ -146,3 +146,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 34,sf_core,"global route after setup-only repair at placement, the tree and hold repair (12,504 buffers, RSZ-0060; 3 threads; slice views of 33b)",-0.120,-3.076,-0.110,38,,,33_inner_pins.rst
 33,sf_core,"detailed route (40 iterations; 12 threads; 91 minutes; 26.2 GB); 5 markers at the inner edges, 6 at global-route overflow places",,,,,11,,33_inner_pins.rst
 33,sf_core,"finished without the ECO stage; signoff FAIL (equiv and rtl clean, drc only the tool row; slack, clocks, slew, lvs shorts, ir feed point)",-0.608,,-0.278,,11,,33_inner_pins.rst
+35,sf_slice,"global route after the tree (9 threads; SRAM straps 0.312 um)",-0.029,-0.637,-0.008,0,,,35_ahb_fix_ir_basis.rst
+35,sf_slice,"detailed route (37 minutes)",,,,,0,,35_ahb_fix_ir_basis.rst
+35,sf_slice,"ECO rounds 1 and 2 and swap stage; signoff FAIL in slack (one hold endpoint at FF) and electrical (10 slew pins); IR 0.400 % of 0.70 V",0.002,,-0.0002,,0,,35_ahb_fix_ir_basis.rst
+35,sf_core,"placement with setup-only repair (5 threads; mended AHB slave)",-0.100,-0.650,,,,,35_ahb_fix_ir_basis.rst
+35,sf_core,"global route after the tree and hold repair (8,525 and 1,140 buffers; 14 threads)",-0.170,-4.931,-0.090,38,,,35_ahb_fix_ir_basis.rst

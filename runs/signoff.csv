@@ -22,16 +22,16 @@ sf_slice,bench_loop_cycles,14
 sf_slice,bench_offered_load_pct,40
 sf_slice,bench_window_end_ns,12145
 sf_slice,bench_window_start_ns,1905
-sf_slice,cell_area_um2,7045.99
+sf_slice,cell_area_um2,7060.32
 sf_slice,core_area_um2,18323.2
 sf_slice,die_area_um2,18488.2
 sf_slice,excepted_endpoints,2002
 sf_slice,exceptions,3
-sf_slice,hold_slack_ns,0.002214
+sf_slice,hold_slack_ns,-0.000213
 sf_slice,multicycles,3
 sf_slice,period_ns,1
-sf_slice,power_mw,84.6346
-sf_slice,setup_slack_ns,0.002337
+sf_slice,power_mw,84.6354
+sf_slice,setup_slack_ns,0.001559
 sf_slice,synth_cells,39637
 sf_slice,timed_endpoints,44060
-sf_slice,wire_length_um,492624
+sf_slice,wire_length_um,493098

@@ -217,13 +217,15 @@ export DETAILED_ROUTE_END_ITERATION = 40
 export SF_ECO_CLOCK_SLEW   = 75
 export SF_ECO_SETUP_MARGIN = 5
 
-# One round, which routes every signal wire again from the guides. Run 32's
-# round 2 alone changed 22,720 nets among the kept wires: its detailed route
-# began at 145,842 violations, left 20,263 after its second iteration and
-# stopped on a pin without access points (DRT-1231). The full route of the
-# same top had converged in 40 iterations, 51 minutes. A second round would
-# take as long again, so what the new wires move is left to sign-off's view.
-export SF_ECO_ROUNDS = 1
+# No round. Run 32's round 2 alone changed 22,720 nets among the kept wires:
+# its detailed route began at 145,842 violations, left 20,263 after its
+# second iteration and stopped on a pin without access points (DRT-1231). A
+# round 1, which routes every signal wire again from the guides, takes as
+# long as the full route (51 to 91 minutes in runs 32 and 33) and has never
+# been run on the top. The top misses setup and hold by about 100 ps at
+# global route, more than a round of repair on the routed database can take
+# back, so the stage passes the routed database on unchanged.
+export SF_ECO_ROUNDS = none
 
 # ============================================================================
 # Swaps

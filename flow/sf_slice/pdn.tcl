@@ -29,9 +29,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 # macro cross every rail and carry it up to the M6 straps of the core grid.
 # An SRAM draws 6.9 mW in the workload, and its drop is mostly in the vias
 # between M6, M5 and its rails. Pairs of 0.12 um every 5.4 um dropped 1.04 %
-# (run 24j), every 2.7 um 0.63 %, and 0.216 um wide every 2.7 um 0.46 %.
+# (run 24j), every 2.7 um 0.63 %, and 0.216 um wide every 2.7 um 0.46 %
+# (run 33b: 0.461 % against 0.70 V). The slice's share is 0.45 % on that
+# basis. Taking the drop as a fixed part plus a part inverse to the width,
+# those three figures give about 0.40 % at 0.312 um (the next width that
+# the M5 rules allow), which takes 26 % of M5 over the macros in place of
+# 19 %.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells fakeram7_128x64 -orient {R0 R180 MX MY} -halo {0.0 0.0 0.0 0.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
