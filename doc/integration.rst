@@ -356,18 +356,17 @@ last measured drops of the worse rail.
 ============  ========  ==========  =========================================
 Level         Share     Of 0.63 V   Last measured, VSS
 ============  ========  ==========  =========================================
-``sf_core``   2.5 %     15.75 mV    12.7 mV, 2.01 % (run 33, ``--only ir``)
+``sf_core``   2.5 %     15.75 mV    9.85 mV, 1.56 % (run 35)
 ``sf_slice``  0.5 %     3.15 mV     2.8 mV, 0.44 % (run 35)
-Sum           3 %       18.9 mV     15.5 mV, 2.46 %, by addition
+Sum           3 %       18.9 mV     12.65 mV, 2.01 % (run 35)
 ============  ========  ==========  =========================================
 
 ``scripts/ir_sum.py`` (``make check-ir-sum``) adds the two levels from
-their sign-off reports. It last ran on runs 28 and 29, where the sum was
-3.20 % of 0.63 V on VSS, and has not been run on runs 33 and 35.
+their sign-off reports.
 
 The power figures are estimates. The limits take 4 mW per 128x64 macro and
 5 mW per 256x64 macro, 138 mW for the 34 macros. Sign-off gave 84.6 mW
-per slice (run 35) and 387.1 mW for the core (run 33), with the activity
+per slice and 385.9 mW for the core (run 35), with the activity
 of the workload run and the typical-only SRAM views.
 
 9 Macros and Views
@@ -409,9 +408,9 @@ no hand-off of the two-row floorplan exists yet.
 10 Sign-off Status
 ==================
 
-Neither level is signed off. The slice of run 35 fails two checks by a
-small margin, and the top was last judged by sign-off in run 33, on a
-layout without an ECO round. The state of each check is listed below.
+Neither level is signed off. The slice of run 35 misses two checks by a
+small margin, and the top of run 35, routed without an ECO round, misses
+timing, port register skew, slew and routing. The state of each check is listed below.
 Each miss stands in ``signoff/pending`` with its figure and cause.
 
 ============================  ======================================================================
@@ -423,16 +422,16 @@ function                      lock, design, bench, mutants and coverage pass at 
 global route                  slice: no overflow after the tree (run 35). Top: 38 after the tree,
                               inside ``u_slice2`` near its inner end (run 35)
 setup and hold                slice +1.6 ps at SS, -0.2 ps hold at FF at one endpoint, extracted
-                              (run 35); top -170.2 ps setup and -89.6 ps hold at global route
-                              (run 35), -608.3 ps and -277.8 ps extracted with no ECO round
-                              (run 33)
-routing, drc, lvs             slice clean (run 35). Top: 11 router markers, lvs with two shorts,
-                              drc M4.W.3 at 3,605 places, a limit of sign-off (run 33)
+                              (run 35); top -187.8 ps setup at SS and -120.4 ps hold at FF,
+                              extracted, with no ECO round (run 35)
+routing, drc, lvs             slice clean (run 35). Top: lvs clean, 5 router markers on M6, drc
+                              M4.W.3 at 3,609 places over the slices' SRAMs, a limit of sign-off
+                              (run 35)
 clocks, electrical, ir        slice: port registers within 30.2 ps of their mean, clock slew
                               52.3 ps, capacitance and IR drop (2.8 mV) pass, 10 pins over the
-                              slew limit at SS (run 35); top: port registers 198.9 ps from their
-                              mean, clock slew within its limit, 1,002 pins over the slew limit,
-                              IR drop 12.7 mV within its share (run 33)
+                              slew limit at SS (run 35); top: port registers 73.9 ps from their
+                              mean, clock slew 39.3 ps, 767 pins over the slew limit, IR drop
+                              9.85 mV within its share, IR sum 12.65 mV (run 35)
 flat timing, clock levels     flat timing -182.5 ps setup at SS, the clock levels fail (runs 28
                               and 29). Not run on runs 33 and 35
 scan shift, four-state, loop  pass on the final netlists of runs 28 and 29 (21 chains, longest

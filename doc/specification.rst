@@ -1654,15 +1654,13 @@ Level                           Power (mW)  IR drop, VSS / VDD      Run
 ==============================  ==========  ======================  ====
 ``sf_slice``                    84.6        2.8 / 2.8 mV,           35
                                             0.44 / 0.44 %
-``sf_core``, four slices and    387.1       12.7 / 11.1 mV,         33
-schedule tables included                    2.01 / 1.75 %
+``sf_core``, four slices and    385.9       9.85 / 7.91 mV,         35
+schedule tables included                    1.56 / 1.26 %
 ==============================  ==========  ======================  ====
 
-Both levels are within their shares. Added, the two drops make 15.5 mV on
-VSS, 2.46 % of 0.63 V, within the 3 % limit. ``make check-ir-sum``, which
-adds them from the two sign-off reports, has not been run on these runs,
-and the top's figure comes from ``signoff --only ir`` on run 33 with the
-feed points written again.
+Both levels are within their shares. ``make check-ir-sum`` adds the two
+drops from the sign-off reports to 12.65 mV on VSS and 10.71 mV on VDD,
+2.01 % and 1.70 % of 0.63 V, within the 3 % limit (run 35).
 
 14 Scan
 =======
@@ -1923,7 +1921,10 @@ its ECO stage repairs it on the routed database in two rounds, and its
 swap stage closes the last picoseconds by cell flavors alone. ``signoff``
 passed the slice in every class in runs 28 to 33b. With the wider SRAM
 straps of run 35 its static drop is 2.8 mV (0.44 % of 0.63 V), and it
-misses hold by 0.2 ps at one endpoint and the slew limit at 10 pins. The top routes globally without overflow after its
+misses hold by 0.2 ps at one endpoint and the slew limit at 10 pins.
+The top of run 35, from the RTL with the mended AHB slave and without an
+ECO round, passes equivalence, lvs and its IR drop in ``signoff`` and
+misses setup by 187.8 ps and hold by 121.5 ps (``runs/35_ahb_fix_ir_basis.rst``). The top routes globally without overflow after its
 tree once M7 is counted at its full tracks over the slices (runs 27 and
 28, section 11.4), and in detail to one short on M6 at a slice edge
 (run 29). ``signoff`` passes the top's lvs and its IR drop (16.9 mV on VSS)

@@ -3,9 +3,8 @@ Run 35: mended AHB slave, slice grid for the 0.45 % share
 ==========================================================
 
 The build machine was replaced again, so both levels were built from a
-clean build folder with the working tree that became commit 35's landing:
-the AHB slave reads a swap request that is still on its way to the
-schedule, and finishes an ERROR response that the reset meets; the
+clean build folder with the RTL and flow of commit 612acff: the AHB slave
+reads a swap request that is still on its way to the schedule, and finishes an ERROR response that the reset meets; the
 sign-off limits state the IR shares of both levels against 0.70 V
 (0.45 % for the slice, 2.25 % for the top, which are 0.5 % and 2.5 % of
 0.63 V); and the slice's M5 straps over its SRAMs are 0.312 um wide
@@ -131,10 +130,58 @@ route, and the top misses by more than a round can repair.
 
 .. image:: 35_top_grt.png
 
+The detailed route stopped at its 40th iteration after 57 minutes
+(26.4 GB) with 5 markers, all on M6: shorts between inner-edge pin shapes
+of ``u_slice1`` and ``u_slice3`` and top nets at x = 371.114 um, spacing
+beside ``u_slice0`` and ``u_slice2`` at x = 361.506 um in the middle
+channel, and a short of the clock net ``clknet_7_33_0_clk_regs`` with
+``u_slice0`` at its west edge. ``signoff run signoff/sf_core.toml --record
+-j 12`` judged the top against the slice's FAIL report::
+
+    OPEN  electrical   1 of 13 items passed
+    OPEN  slack        28 of 36 items passed
+      setup/func/SS: -0.18783 ns, u_reset_tree.block_rst_n to
+        g_port[15].u_egress_merge.egr_valid; 197 of 27851 endpoints miss
+      hold/func/FF: -0.12035 ns, ing_data[229] to
+        g_port[3].u_queue_ctrl.pin_data[37]; 1476 of 27851 endpoints miss
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    OPEN  routing      5 of 7 items passed
+    OPEN  clocks       7 of 10 items passed
+    OPEN  drc          3 of 4 items passed
+    FAIL  levels       0 of 1 items passed
+    SIGNOFF FAIL sf_core (not signed off): 23 passed; failed: levels;
+      open: routing, drc, slack, clocks, electrical
+
+The top against run 33 is listed below.
+
+==========================  ==================  ==================
+Figure                      Run 33              Run 35
+==========================  ==================  ==================
+Setup at SS, extracted      -608.3 ps           -187.8 ps
+Hold at FF, extracted       -277.8 ps           -120.4 ps
+Port registers at SS        198.9 ps            73.9 ps
+Pins over the slew limit    1,002               767
+Router markers              11                  5
+lvs                         two shorts          clean
+IR drop, VSS                12.7 mV             9.85 mV
+drc M4.W.3 (``tool:``)      3,605               3,609
+==========================  ==================  ==================
+
+The levels check fails because the slice's report said FAIL when the top
+was judged. The slice was judged again once its two misses were listed
+(``SIGNOFF OPEN sf_slice``, 26 passed, open: slack, electrical).
+``make check-ir-sum`` passed on the two reports, 12.65 mV on VSS and
+10.71 mV on VDD (2.01 % and 1.70 % of 0.63 V), and ``make
+check-nested-boxes`` placed all 3,609 M4.W.3 markers over the slices'
+SRAMs. The cause of the 767 slow pins has not been read. The top was not
+judged again after the slice's second run.
+
+.. image:: 35_top_routed.png
+
 Not run
 -------
 
-The top's detailed route, finishing and sign-off are given below where
-they finished. ``make check-ir-sum``, flat timing, the clock levels, the
-bus plan check, the scan shift and four-state simulations and
-``make handoff`` were not run on these layouts.
+Flat timing, the clock levels, the bus plan check, the scan shift and
+four-state simulations, the loop on the final netlists and ``make
+handoff`` were not run on these layouts.

@@ -151,3 +151,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 35,sf_slice,"ECO rounds 1 and 2 and swap stage; signoff FAIL in slack (one hold endpoint at FF) and electrical (10 slew pins); IR 0.400 % of 0.70 V",0.002,,-0.0002,,0,,35_ahb_fix_ir_basis.rst
 35,sf_core,"placement with setup-only repair (5 threads; mended AHB slave)",-0.100,-0.650,,,,,35_ahb_fix_ir_basis.rst
 35,sf_core,"global route after the tree and hold repair (8,525 and 1,140 buffers; 14 threads)",-0.170,-4.931,-0.090,38,,,35_ahb_fix_ir_basis.rst
+35,sf_core,"detailed route (40 iterations; 14 threads; 57 minutes; 26.4 GB); 5 markers on M6",,,,,5,,35_ahb_fix_ir_basis.rst
+35,sf_core,"finished with no ECO round; signoff FAIL (levels read the slice's FAIL report; open: slack, clocks, electrical, routing, drc tool row; lvs and ir pass)",-0.188,-11.280,-0.121,,5,,35_ahb_fix_ir_basis.rst

@@ -5,18 +5,18 @@ sf_core,bench_loop_cycles,14
 sf_core,bench_offered_load_pct,40
 sf_core,bench_window_end_ns,12145
 sf_core,bench_window_start_ns,1905
-sf_core,cell_area_um2,10722.8
+sf_core,cell_area_um2,10375
 sf_core,core_area_um2,95431.9
 sf_core,die_area_um2,95925.1
 sf_core,excepted_endpoints,0
 sf_core,exceptions,1
-sf_core,hold_slack_ns,-0.277755
+sf_core,hold_slack_ns,-0.12149
 sf_core,period_ns,1
-sf_core,power_mw,387.05
-sf_core,setup_slack_ns,-0.608255
-sf_core,synth_cells,48643
+sf_core,power_mw,385.935
+sf_core,setup_slack_ns,-0.187832
+sf_core,synth_cells,48703
 sf_core,timed_endpoints,70860
-sf_core,wire_length_um,893116
+sf_core,wire_length_um,849253
 sf_slice,bench_accepted_load_pct,40.13
 sf_slice,bench_loop_cycles,14
 sf_slice,bench_offered_load_pct,40

@@ -9,7 +9,7 @@ partitions (`sf_slice`, 16 bits each) switch every cell through four stages of
 holds the pin registers, the per-input queue control, the acknowledge compare,
 the egress merge, the two 256x64 schedule tables and an AHB-Lite slave.
 
-![routed slice of run 35: eight SRAMs under the north edge, the inner end to the east](runs/35_slice_routed.png)
+![routed top of run 35: two rows of two slices, the east ones mirrored, the schedule tables at the west end](runs/35_top_routed.png)
 
 The design is described in `doc/specification.rst`, its ports and registers
 in `doc/interface.rst`, the buses across the slices in `doc/bus_plan.rst`,
@@ -17,17 +17,19 @@ the review findings in `doc/design_review.rst`, and the integration notes
 in `doc/integration.rst`.
 
 **The design is not signed off.** The slice of run 35 passes every
-`signoff` check but two: hold misses by 0.2 ps at one endpoint at FF, and
-10 pins are up to 9.4 ps over the slew limit at SS. It was signed off
+`signoff` check but two, both listed (`SIGNOFF OPEN sf_slice`): hold
+misses by 0.2 ps at one endpoint at FF, and 10 pins are up to 9.4 ps over
+the slew limit at SS. It was signed off
 before (runs 28 to 33b, `SIGNOFF PASS sf_slice`); run 35 widened its M5
 straps over the SRAMs to meet its IR-drop share on the stated basis
 (0.400 %, against 0.461 % in run 33b), and its ECO and swap stages have
 not yet taken the last picoseconds of the new layout. The top is not
-signed off either: sign-off judged it last in run 33, on a layout without
-an ECO round, and failed it in slack (-608.3 ps setup, -277.8 ps hold),
-port register skew, slew, routing and lvs. The top of run 35, built from
-the mended RTL, routes globally with an overflow of 38 at -170.2 ps setup
-and -89.6 ps hold. Every open item is listed in `signoff/pending`.
+signed off either. Built from the mended RTL in run 35 and routed in
+detail without an ECO round, it passes equivalence, RTL, lvs and its IR
+drop in `signoff`, and misses setup by 187.8 ps and hold by 121.5 ps,
+port register skew (73.9 ps against 50), slew (767 pins) and routing
+(5 markers on M6). Its drc holds only the `tool:` row M4.W.3. Every open
+item is listed in `signoff/pending`.
 
 The floorplan is two rows of two slices, the east one of each row mirrored
 (MY), with lanes between mirrored slices through their inner edges. The
@@ -58,14 +60,14 @@ in mV and as a share of 0.63 V.
 | Slice global route | no overflow | none after the tree (run 35) |
 | Top global route | no overflow | 38 after the tree, in two routing cells inside `u_slice2` near its inner end (run 35); none in runs 27 to 30 and 32 |
 | Fabric clock, slice | 1.0 GHz at SS, hold at FF | +1.6 ps setup at SS, -0.2 ps hold at FF at one endpoint, extracted, after the ECO and swap stages (run 35, `signoff`) |
-| Fabric clock, top | 1.0 GHz at SS, hold at FF | -170.2 ps setup and -89.6 ps hold at global route (run 35); -608.3 ps setup and -277.8 ps hold extracted, no ECO (run 33, `signoff`) |
+| Fabric clock, top | 1.0 GHz at SS, hold at FF | -187.8 ps setup at SS (197 endpoints), -120.4 ps hold at FF (1,476 endpoints), extracted, no ECO round (run 35, `signoff`); -170.2 and -89.6 ps at global route |
 | Flat timing over both levels | met at SS and FF, func and shift | func SS setup -182.5 ps, hold -153.8 ps, func FF hold -138.0 ps (`make flat-timing`, runs 28 and 29) |
-| Routing, DRC, LVS | clean | slice clean (run 35, `signoff`); top 11 router markers, lvs with two shorts, drc only M4.W.3 at 3,605 places, a `tool:` row (run 33, `signoff`) |
+| Routing, DRC, LVS | clean | slice clean (run 35, `signoff`); top lvs clean, 5 router markers on M6, drc only M4.W.3 at 3,609 places over the slices' SRAMs, a `tool:` row (run 35, `signoff`, `make check-nested-boxes`) |
 | Static IR drop, slice | 3.15 mV | 2.8 mV on each rail, 0.44 % of 0.63 V (run 35, `signoff`) |
-| Static IR drop, top | 15.75 mV | 12.7 mV on VSS and 11.1 mV on VDD, 2.01 % and 1.75 % of 0.63 V (run 33, `signoff --only ir`) |
-| Static IR drop, sum | 3 % of 0.63 V | 15.5 mV on VSS, 2.46 %, by adding the two figures above; `make check-ir-sum` last ran on runs 28 and 29 (3.20 % on VSS) |
-| Clock slew, port register skew | 60 ps at TT, 50 ps | slice 52.3 ps, port registers within 30.2, 20.9 and 15.8 ps of their mean at SS, TT and FF (run 35); top clock slew within its limit, port registers 198.9 ps from their mean (run 33) |
-| Pin slew and capacitance | Liberty limits | slice 10 pins over the slew limit at SS, worst 329.4 ps against 320 ps (run 35); top 1,002 pins over the slew limit and 4 over their capacitance limit (run 33) |
+| Static IR drop, top | 15.75 mV | 9.85 mV on VSS and 7.91 mV on VDD, 1.56 % and 1.26 % of 0.63 V (run 35, `signoff`) |
+| Static IR drop, sum | 3 % of 0.63 V | 12.65 mV on VSS and 10.71 mV on VDD, 2.01 % and 1.70 % (run 35, `make check-ir-sum`) |
+| Clock slew, port register skew | 60 ps at TT, 50 ps | slice 52.3 ps, port registers within 30.2, 20.9 and 15.8 ps of their mean at SS, TT and FF (run 35); top clock slew 39.3 ps, port registers 73.9 ps from their mean at SS, 109 of 2,492 over (run 35) |
+| Pin slew and capacitance | Liberty limits | slice 10 pins over the slew limit at SS, worst 329.4 ps against 320 ps; top 767 pins over the slew limit at SS, worst 901 ps, and one over its capacitance limit (run 35) |
 | Loop from dispatch to next decision | at most 16 cycles | 14 cycles on the RTL (bench, `test=workload`) and on the final netlists of runs 28 and 29 (`make check-loop-netlist`) |
 | Offered load at 40 % | at least 39.5 % | 40.00 % (bench, `test=workload`) |
 | Accepted over offered | at least 0.99 | 1.003 (40.13 / 40.00) |
@@ -80,17 +82,15 @@ in mV and as a share of 0.63 V.
 | Scan shift through all 21 chains | every chain | 45,185 flops, longest 2,399, on the final netlists of runs 28 and 29 (`make check-scan-shift`) |
 | Cells per slice, at the top | estimates 20,500 and 19,000 | 39,637 per slice after synthesis (run 35) |
 
-The function figures (bench, coverage, mutants) come from `signoff run`
-with the checks lock, design, bench, mutants and coverage on the RTL of
-this commit, and for the slice from its whole sign-off run of run 35.
-The slice of run 35 was built from synthesis with the flow of this commit
-on 9 threads and judged by `signoff run signoff/sf_slice.toml --record
--j 3`. The top of run 35 was placed on 5 threads beside it and built from
-its tree on 14 threads with the same flow. The top of run 33 was built
-with the flow of commit 2115fd8 against the slice of run 33, finished by
-hand without its ECO stage and judged by `signoff run signoff/sf_core.toml
---record -j 12`, with its IR drop from `signoff --only ir` after the feed
-points were written again (commit b7653b1). The own checks on the final
+The function figures (bench, coverage, mutants) come from the whole sign-off
+runs of both levels in run 35, on the RTL of this commit. Both levels of run
+35 were built from synthesis with the RTL and flow of commit 612acff, which
+later commits leave unchanged: the slice on 9 threads, the top's placement
+on 5 beside it and the top from its tree on 14. The slice was judged by
+`signoff run signoff/sf_slice.toml --record -j 3`, and again with `-j 12`
+once its two misses were listed; the top by `signoff run
+signoff/sf_core.toml --record -j 12`, after which `make check-ir-sum` and
+`make check-nested-boxes` ran on the reports. The own checks on the final
 levels of runs 28 and 29 ran with the scripts of commit 09e262d
 (`runs/29_own_checks.rst`).
 
@@ -115,9 +115,9 @@ Closed:
 - The slice's static IR drop within its share on the stated basis
   (2.8 mV, run 35), and its routing, drc, lvs, clocks, equivalence and
   function checks in `signoff` (run 35).
-- The top's equivalence and RTL checks, its drc apart from the `tool:`
-  row and its clock slew in `signoff` (run 33), and its static IR drop
-  within its share (`signoff --only ir`, run 33).
+- The top's equivalence, RTL and lvs checks, its drc apart from the
+  `tool:` row, its clock slew and its static IR drop in `signoff`, and
+  the IR sum of both levels (`make check-ir-sum`), on run 35.
 - Scan shift through all 21 chains, four-state outputs after reset, the
   loop on the final netlists and the pin trace of the top, on the final
   levels of runs 28 and 29 (`runs/29_own_checks.rst`).
@@ -128,21 +128,20 @@ Open (each miss is listed in `signoff/pending` with its figure and cause):
   limit at the loads of port registers, which the swap stage does not
   look at.
 - Top global route overflow (38 in run 35, inside `u_slice2` near its
-  inner end) and detailed route (11 markers in run 33, 5 of them M6 shapes
-  at M4 pins of the slices' inner edges).
-- Top timing: -170.2 ps setup and -89.6 ps hold at global route (run 35);
-  extracted, -608.3 ps and -277.8 ps with no ECO round (run 33). The
-  top's ECO stage runs no round (`SF_ECO_ROUNDS = none`), because the
-  top misses by more than a round can repair.
-- Top port register skew (198.9 ps), slew (1,002 pins) and lvs (two
-  shorts), all from run 33.
+  inner end) and detailed route (5 markers on M6, four at the slices'
+  inner edges and one at the west edge of `u_slice0`).
+- Top timing, extracted: -187.8 ps setup (the reset tree to the egress
+  merge) and -120.4 ps hold at FF (the ingress inputs) in run 35. The
+  top's ECO stage runs no round (`SF_ECO_ROUNDS = none`), because the top
+  misses by more than a round can repair.
+- Top port register skew (73.9 ps), slew (767 pins) and one capacitance
+  pin (run 35). Sign-off fails the top's levels check because the slice's
+  report said FAIL when the top was judged.
 - drc M4.W.3 at the top is a limit of sign-off (a `tool:` row): it draws
   the pins of black boxes only where the top's own netlist places them,
   not those of the SRAMs inside the slice GDS, so the slice's SRAM-pin via
   enclosures read as bare M4. `make check-nested-boxes` stands in: all
-  3,605 markers of run 29 lie over the 32 slice SRAMs.
-- IR sum: `make check-ir-sum` has not been run on runs 33 and 35; their
-  figures add to 2.46 % of 0.63 V on VSS.
+  3,609 markers of run 35 lie over the 32 slice SRAMs.
 - Flat timing, the clock levels (top insertion 994.2 ps against 750, port
   registers 127.3 ps against 30) and the bus plan check (13 of 17 items)
   fail on the final levels of runs 28 and 29 and have not been run since.
