@@ -174,8 +174,11 @@ was judged. The slice was judged again once its two misses were listed
 ``make check-ir-sum`` passed on the two reports, 12.65 mV on VSS and
 10.71 mV on VDD (2.01 % and 1.70 % of 0.63 V), and ``make
 check-nested-boxes`` placed all 3,609 M4.W.3 markers over the slices'
-SRAMs. The cause of the 767 slow pins has not been read. The top was not
-judged again after the slice's second run.
+SRAMs. The worst of the 767 slow pins are loads of the east slices' far
+egress nets, which the slice pin alone drives across the middle channel
+(``fwd_out_valid[26]`` from the inner edge of ``u_slice3`` at x = 371 um
+to the egress merge of port 5 at x = 251 um), as in run 29. The top was
+not judged again after the slice's second run.
 
 .. image:: 35_top_routed.png
 
